@@ -144,7 +144,7 @@ coordinates. The four corners and their bilinear weights are:
      - ``fy * fx``
 
 A corner (r, c) of a pixel in row pair ``k = y >> 1`` and strip ``s = x >> 5``
-is used when all of the following hold; otherwise its corner weight is 0.
+is used when all of the following hold. Otherwise its corner weight is 0.
 
 * In the frame: ``0 <= r < rows`` and ``0 <= c < cols``. A corner outside the
   frame is zero padding and sets the status bit *outside frame*.
@@ -225,11 +225,12 @@ TREADY are both high. TUSER is 16 bits on every stream.
    * - TUSER bit
      - meaning
    * - 0
-     - frame start: first beat of a frame
+     - frame start, the first beat of a frame
    * - 1
-     - strip start: first beat of a strip (also set with frame start)
+     - strip start, the first beat of a strip (also set with frame start)
    * - 2
-     - beat kind on the feature stream: 0 coarse, 1 lateral; 0 elsewhere
+     - beat kind on the feature stream (0 coarse, 1 lateral), 0 on the other
+       streams
    * - 3
      - reserved, 0
    * - 15:8
@@ -258,8 +259,8 @@ the last beat of every coarse row and every lateral row.
 
 Only rows and columns inside the frame are sent. For each strip, in order:
 
-1. the preload: coarse rows 0 to ``min(7, rows - 1)``;
-2. for each row pair k from 0 to rows-1: coarse row k+8 if ``k + 8 < rows``,
+1. The preload, coarse rows 0 to ``min(7, rows - 1)``.
+2. For each row pair k from 0 to rows-1, coarse row k+8 if ``k + 8 < rows``,
    then the lateral rows 2k and 2k+1.
 
 For example, a frame of W = 64 and H = 32 (rows = 16, cols = 32) sends, in
@@ -271,8 +272,10 @@ Fused stream
 
 A pixel is 4 beats of 128 bits. Beat g carries channels 16g to 16g+15 as INT8
 (channel 16g+j in bits 8j+7:8j). Pixels come in the order of the offset
-stream. TUSER carries frame start, strip start and the frame number of the
-frame, and TLAST is set on the last beat of each strip row.
+stream. TUSER carries frame start and strip start on the first beat of a
+frame and of a strip, and the frame number in bits 15:8 of every beat. TLAST
+is set on the last beat of each strip row. TUSER bits 7:3 are sent as 0, and
+on the input streams they are ignored.
 
 Stream order checks
 ~~~~~~~~~~~~~~~~~~~
@@ -291,9 +294,10 @@ presents a frame-start beat. The two frame numbers are then compared modulo
 256:
 
 * equal: both beats are accepted and the frame starts;
-* different: the stream whose number is older (``(a - b) mod 256 >= 128``
-  means a is older) drops its frame up to its next frame-start beat, which is
-  then compared again.
+* different: the stream whose number is older drops its frame up to its next
+  frame-start beat, which is then compared again. With
+  ``d = (offset number - feature number) mod 256``, the feature stream is
+  older for d from 1 to 127 and the offset stream for d from 128 to 255.
 
 The settings set for the frame is chosen when its frame-start beats are
 accepted, and travels with the frame through every unit, so settings that
@@ -301,15 +305,15 @@ arrive during a frame never apply to its last pixels.
 
 On an order error in either stream the frame is aborted in every unit:
 
-1. both ingresses stop accepting the frame, the tap sequencers stop issuing
-   pixels;
-2. pixels already issued to the partitions are allowed to return and are
-   discarded;
-3. the offset buffers, lateral buffer, result buffers and slot table are
-   emptied;
-4. the fused stream completes the pixel whose beats it has started to
-   present and sends nothing more of the frame;
-5. both ingresses drop beats up to a frame-start beat (the offending beat
+1. Both ingresses stop accepting the frame, and the tap sequencers stop
+   issuing pixels.
+2. Pixels already issued to the partitions are allowed to return and are
+   discarded.
+3. The offset buffers, lateral buffer, result buffers and slot table are
+   emptied.
+4. The fused stream completes the pixel whose beats it has started to
+   present and sends nothing more of the frame.
+5. Both ingresses drop beats up to a frame-start beat (the offending beat
    itself counts if it carries frame start) and align as above.
 
 The fused stream of an aborted frame therefore ends at a pixel boundary
@@ -319,8 +323,8 @@ Window and slot rules
 ---------------------
 
 The feature ingress keeps, for each of the 16 slots, a state (free, loading,
-loaded) and a tag: the coarse row number, the strip number and the frame
-parity.
+loaded) and a tag made of the coarse row number, the strip number and the
+frame parity.
 
 * A coarse row r of strip s is written to slot ``r mod 16`` only when that
   slot is free. Its beats are held on the stream until then. The slot is
@@ -335,6 +339,33 @@ parity.
 Row k+8 uses the slot of row k-8, which the last pixel of pair k-1 is the last
 to read, so a write never overtakes a read of the old row, and a pair never
 reads a row still loading.
+
+Freedom from deadlock
+~~~~~~~~~~~~~~~~~~~~~
+
+The stream order, the 32-pixel lateral buffer, the 32-pixel offset buffer and
+the slot rules cannot deadlock while the producers send in the stated order
+and the consumer keeps accepting fused beats. Pixels are issued, computed and
+fused in stream order, and a pixel is issued only with room for its result,
+so each step below depends only on beats that are earlier on their streams.
+
+1. The lateral rows of pair k-1 precede coarse row k+8 on the feature stream.
+2. Row k+8 needs only the slot of row k-8, which is freed when the last pixel
+   of pair k-1 has been fused (for k < 8 the slot is freed at the end of
+   the previous strip). That fusion needs the lateral pixels of pair
+   k-1, which are ahead of row k+8 and have been or can be accepted, because
+   the lateral buffer drains as the older pixels of pair k-1 are fused.
+3. Pair k needs the rows up to k+7, which precede the lateral rows of pair
+   k-1 on the stream, so no pixel waits for a row that is behind its own
+   lateral row.
+4. Offsets run ahead by at most 32 pixels, the depth of the offset buffer.
+   The oldest pixels in the offset buffer are always those of the earliest
+   unfinished pair, whose rows are loaded, so the offset stream never waits
+   on a coarse row that waits on it.
+5. Across a strip boundary the preload of strip s+1 waits for slots that the
+   last pair of strip s frees at the strip end. The fusion of that pair needs
+   only lateral pixels that are already in the stream ahead of the preload.
+   A frame boundary is the same case with slot 0 and the frame-start beats.
 
 Partition interface
 -------------------
@@ -377,7 +408,7 @@ Partition interface
    * - tap_index
      - 4
      - in
-     - tap index 0 to 8; 8 is the last tap of the pixel
+     - tap index 0 to 8, where 8 is the last tap of the pixel
    * - tap_last_row, tap_last_column
      - 10 each
      - in
@@ -393,7 +424,8 @@ Partition interface
    * - tile_quad
      - 2
      - in
-     - quad index q; the four quads of a beat come in consecutive cycles, 0 to 3
+     - quad index q (the four quads of a beat come in consecutive cycles, 0
+       to 3)
    * - tile_slot, tile_column
      - 4, 5
      - in
@@ -401,21 +433,23 @@ Partition interface
    * - aligned_valid
      - 1
      - out
-     - one beat of a pixel result; four consecutive beats a pixel
+     - one beat of a pixel result, four consecutive beats a pixel
    * - aligned_data
      - 64
      - out
-     - beat b carries aligned channels 4b to 4b+3 (channel 4b+j in bits 16j+15:16j)
+     - beat b carries aligned channels 4b to 4b+3 (channel 4b+j in bits
+       16j+15:16j)
    * - aligned_status
      - 2
      - out
-     - bit 0 outside frame, bit 1 outside window, for the pixel; same on all four beats
+     - bit 0 outside frame, bit 1 outside window, for the pixel, the same on
+       all four beats
 
 Taps of a pixel come in index order, and pixels in issue order. A partition
 returns pixels in the order it received them. The top issues a pixel only
 while its result buffer has room for every pixel in flight, so the result
-port has no ready. The tile port has no ready either: a coarse write always
-wins its bank cycle.
+port has no ready. The tile port has no ready either, because a coarse write
+always wins its bank cycle.
 
 Partition structure
 ~~~~~~~~~~~~~~~~~~~
@@ -433,8 +467,138 @@ address, once its four quads are collected. The write is granted ahead of
 the lanes and stalls them for that cycle. A stalled partition keeps up to four
 taps in its tap FIFO, and tap_ready falls when the FIFO is full.
 
+Pipeline and throughput
+-----------------------
+
 Without write stalls a tap takes two cycles and a pixel 18.
-``CHANNELS_PER_LANE`` is 4, so a pixel takes 72 / 4 = 18 cycles.
+``CHANNELS_PER_LANE`` is 4, so a pixel takes 72 / 4 = 18 cycles. The figure
+72 is the 9 taps times 16 channels of a group, shared by two lanes. Every bank
+is read in every cycle of a tap, so a lane cannot take more than one quad a
+cycle, and a lane width must divide the quad. The only other value that the
+memory plan supports is therefore 2, and its 36-cycle pixel misses the
+sustained target of 24 cycles.
+
+Write stalls are the only bank conflicts. A partition loses one lane cycle
+for every coarse beat of its own group. At full window width a row pair
+brings one coarse row of 32 beats a group, which is 32 stall cycles against
+64 pixels of 18 cycles (1152 cycles), or about 3%.
+
+Each strip begins with the preload of ``min(8, rows)`` coarse rows of 96
+beats (first and last strip) or 128 beats (other strips). The feature stream
+delivers one beat a cycle, so a full preload of 8 rows takes about 1024
+cycles. Its slots are freed as the pair rule releases the previous strip's
+rows, and at the strip end at the latest, so the preload overlaps only partly
+with the end of the previous strip. The pipeline also drains and refills once
+a strip.
+
+A strip of ``64 * rows`` pixels with n coarse columns a row (n = 16, 24 or 32)
+therefore takes about
+
+::
+
+   cycles = 18 * 64 * rows + n * (rows - min(8, rows)) + 4 * n * min(8, rows)
+
+which is about 18 * 1.03 cycles a pixel plus the preload. The estimates below
+leave out the overlap and the pipeline latency at each strip end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame (W x H)
+     - estimate, cycles a pixel
+   * - 64 x 16 (reset settings)
+     - 19.5
+   * - 96 x 32
+     - 19.0
+   * - 2048 x 2 (one row pair)
+     - 20.0
+   * - 2048 x 16
+     - 20.0
+   * - 2048 x 2048
+     - 18.5
+
+Throughput is counted over a whole workload, from the first accepted input
+beat to the last fused beat, divided by the number of output pixels. The
+workload run reports the two figures as ``FIGURE workload_cycles`` and
+``FIGURE workload_pixels``, and their ratio must be at most 24. The lateral
+SRAM pair is the busiest memory, at 16 of every 18 cycles.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - tile banks
+     - 8 x 256 x 64 bits
+     - 16 rows x 32 columns x 16 channels x 16 bits (131,072 bits)
+   * - offset buffer, one per group
+     - 64 x 256 bits
+     - 32 pixels x 2 beats, one strip row
+   * - lateral buffer
+     - 2 x 256 x 64 bits
+     - 32 pixels x 64 channels x 16 bits (32,768 bits), one strip row
+   * - accumulator
+     - 32 bits signed
+     - at most 2^15 x 4115, below 2^28
+   * - softmax weight sum
+     - 65536 within 9 LSBs
+     - 65530 to 65540 from the formulas
+
+Window
+~~~~~~
+
+The window holds the 15 rows k-7 to k+7 that pair k reads and the row k+8
+that loads meanwhile, hence 16 rows. A strip of 32 fine columns covers 16
+coarse columns, and the window adds 8 coarse columns of margin on each side,
+hence 32 columns (coarse columns 16s-8 to 16s+23).
+
+The reach follows from the corner formula. The left-most tap of a strip has
+``x + kx = 32s - 1`` and keeps ``c0 >= 16s - 8`` while
+``qx >= 128 * (16s - 8)``. The right-most tap has ``x + kx = 32s + 32`` and
+keeps ``c0 + 1 <= 16s + 23`` while ``qx < 128 * (16s + 23)``. In y the extreme
+taps of pair k have ``y + ky = 2k - 1`` and ``2k + 2`` against the rows k-7 and
+k+7. This gives, in LSBs of 6 fraction bits:
+
+::
+
+   -928 <= dx <= 927        (about -14.5 to +14.5 fine pixels)
+   -800 <= dy <= 799        (about -12.5 to +12.5 fine pixels)
+
+Offsets within about 14 fine pixels in x and 12 in y therefore never read
+outside the window. Larger offsets read zero and set *outside window*.
+
+Buffers
+~~~~~~~
+
+The bank address ``((r mod 16) >> 1) * 32 + wc`` runs from 0 to 255, and the
+eight banks hold exactly the 16 x 32 window with its 16 channels as four
+quads of 64 bits. Each 64x256 offset buffer holds two beats a pixel, and the
+32 pixels are one strip row, which lets the offsets run one strip row ahead.
+The two 256x64 lateral macros sit side by side as a 128-bit word, so a
+lateral pixel is 8 words, and its write and read take 16 of its 18 cycles.
+
+Accumulator
+~~~~~~~~~~~
+
+A corner weight is at most the exact product plus one half, so the four
+corners of a tap sum to at most ``w / 16 + 2``. With the nine weights summing
+to at most 65545, the corner weights of a pixel sum to at most about 4115.
+A feature is at most 2^15 in magnitude, so ``|acc| <= 2^15 * 4115``, about
+1.35 x 10^8, which needs 29 signed bits. The 32-bit accumulator leaves 3 bits
+of margin.
+
+Softmax tolerance
+~~~~~~~~~~~~~~~~~
+
+R is ``floor(2^33 / S)``, so ``S * R`` lies between ``2^33 - S`` and 2^33.
+The unrounded weights therefore sum to between 65536 - 2.25 and 65536,
+because S is at most 294912. Rounding each of the nine weights moves the sum
+by less than 4.5 either way, so the sum lies between 65530 and 65540. The
+specified tolerance of 9 LSBs covers this with margin.
 
 Control ring
 ------------
@@ -450,7 +614,8 @@ and ``ring_in_start`` (first byte of a frame). A frame is 11 bytes:
    * - 0
      - node number (this node: 0x5A)
    * - 1
-     - operation: 0x01 write, 0x02 read; other values are forwarded and ignored
+     - operation: 0x01 write, 0x02 read, other values are forwarded and
+       ignored
    * - 2
      - register address (byte address, multiple of 4)
    * - 3 to 6
@@ -518,8 +683,9 @@ Register map
      - COMMIT
      - read, write
      - 0
-     - write: bit 0 commits the settings, bit 1 clears STATUS; read: bit 0
-       a transfer is in progress or waiting
+     - write: bit 0 commits the settings, bit 1 clears STATUS, and a write
+       with either bit set starts a transfer or queues one behind the
+       running transfer. Read: bit 0 a transfer is in progress or waiting
    * - 0x1C
      - STATUS
      - read
@@ -531,9 +697,20 @@ Register map
      - CRC_ERRORS
      - read, write
      - 0
-     - [15:0] write frames with a bad CRC, saturating; any write clears it
+     - [15:0] write frames with a bad CRC, saturating. Any write clears it
 
-Other addresses read 0 and ignore writes. Register fields not listed read 0.
+Other addresses read 0 and ignore writes, and so do address bits 1:0. Writes
+to ID and STATUS are ignored. Register fields not listed read 0. STATUS is
+cleared by a core reset and by a clear request. When a clear and a new event
+meet in one cycle the event wins, so no event is lost. A status bit reaches
+STATUS through a two-stage synchronizer, so it can be read about three ring
+cycles after the event.
+
+The ring counts bytes on ``ring_in_valid``, so gaps within a frame are
+allowed. A start byte in mid-frame begins a new frame and the partial one is
+dropped without any action. CRC_ERRORS counts write frames addressed to this
+node whose CRC is bad. A queued commit copies the registers when its transfer
+starts, so commits that wait merge into one.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -541,7 +718,7 @@ Settings transfer
 A commit copies STRIPS, ROW_PAIRS, SCALE, SHIFT, ZERO_POINT and the clear
 request into a held set in the ring domain and raises a four-phase request to
 the core. The core copies the held set on the request and acknowledges. The
-copy applies from the next frame start that the ingresses accept; a clear
+copy applies from the next frame start that the ingresses accept. A clear
 request clears STATUS at once. A commit during a transfer waits and starts
 when the transfer ends.
 
@@ -585,8 +762,10 @@ The two clocks are asynchronous.
      - 4 ring_clk cycles
 
 Each reset is asynchronous at the pin, synchronized by two stages, and then
-used synchronously. A reset holds every ready and valid output of its domain
-low from the cycle after the pin falls until the reset has been released.
+used synchronously. Both clocks must run during a reset. A core reset holds
+offset_tready, feature_tready and fused_tvalid low from the moment the pin
+falls until the reset has been released. The ring's forwarding register and
+the link stages have no reset, so their outputs keep moving during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -595,20 +774,264 @@ low from the cycle after the pin falls until the reset has been released.
      - during core_rst_n alone
      - during ring_rst_n alone
    * - offset, feature
-     - TREADY low; beats after release are dropped up to a frame start
+     - TREADY low. Beats after release are dropped up to a frame start
      - unaffected
    * - fused
-     - TVALID low; a partial pixel is lost and the stream restarts at a frame
+     - TVALID low. A partial pixel is lost and the stream restarts at a frame
        start
      - unaffected
    * - link
-     - unaffected: the stages have no reset
+     - unaffected, because the stages have no reset
      - unaffected
    * - ring
      - unaffected
-     - bytes are forwarded unchanged; frames are decoded again from the next
-       frame start after release
+     - bytes are forwarded unchanged, and frames are decoded again from the
+       next frame start after release
 
 The held settings set in the ring domain is returned to its reset value only
 while no transfer is in flight, so a ring reset never changes it while the
 core is copying it.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below adds what each port does after the reset of one domain has
+been released, while the other domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - after core_rst_n alone
+     - after ring_rst_n alone
+   * - core_clk, ring_clk
+     - inputs, which must keep running through either reset
+     - inputs, which must keep running through either reset
+   * - offset_*, feature_*
+     - TREADY stays low until the core's settings copy has arrived. Beats are
+       then accepted and dropped up to a frame-start beat, which is aligned
+       as in the section on frame start
+     - unaffected. The core keeps its settings and the frame in progress
+       continues
+   * - fused_*
+     - the first beat with TVALID high is a frame-start beat
+     - unaffected
+   * - link_*
+     - unaffected. No flit or credit is lost
+     - unaffected
+   * - ring_*
+     - unaffected. The ring registers keep their values
+     - the ring registers hold their reset values. Frames that start after
+       release are decoded and answered
+   * - scan_*
+     - used in shift mode only
+     - used in shift mode only
+
+Neither reset alone raises a settings request on the other side. After a core
+reset the core asks for one copy, and the ring answers with its held set.
+After a ring reset the core keeps the set that it holds.
+
+The minimum low times are set by what each reset must pass through and clear.
+The core reset passes the two synchronizer stages, the registered partition
+reset and the partition's input register on its way to the partition
+registers, and must then last long enough to clear the pipeline, which
+together gives 8 core cycles. The ring reset passes its two synchronizer
+stages and must then cover the guard of two ring cycles that precedes a reset
+of the held set, which together gives 4 ring cycles.
+
+Test
+----
+
+All core and ring registers are scan flip-flops, except synchronizer stages.
+A chain never mixes clocks and never ends on a synchronizer's first stage.
+Clock gates are ICGx1 cells behind the wrapper ``clock_gate``, with the test
+enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - registers
+   * - 0 to 3
+     - scan_in[g], scan_out[g]
+     - core_clk
+     - partition g, one chain stitched inside it
+   * - 4, 5
+     - scan_in[4], scan_in[5], scan_out[4], scan_out[5]
+     - core_clk
+     - top core registers
+   * - 6
+     - scan_in[6], scan_out[6]
+     - ring_clk
+     - ring registers
+
+The modes are ``func`` and ``shift``. In shift mode the core clock port runs
+at 100 MHz and ``scan_en`` is 1. The implementation constraints leave
+``scan_en`` free, because OpenSTA passes no clock edge through an ICG whose
+test enable is held at 1, and the shift paths behind the gates would then get
+no hold repair. Only the sign-off shift mode holds ``scan_en`` at 1.
+
+Cell counts
+-----------
+
+The top count excludes the four partitions, which are hardened separately.
+At the estimates the unit holds about 126,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis count
+     - ceiling
+   * - dfa_group
+     - 27,000
+     - to be measured
+     - 54,000
+   * - dfa_top
+     - 18,000
+     - to be measured
+     - 36,000
+
+Floorplan and clocking
+----------------------
+
+The figures in this section are planned values. The implemented figures are
+recorded in the run records.
+
+The four partitions sit in a 2x2 arrangement around a spine that runs from
+west to east and holds the top's logic and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - group
+     - position
+     - orientation
+   * - u_group_0
+     - 0
+     - north-west
+     - R0
+   * - u_group_1
+     - 1
+     - north-east
+     - MY
+   * - u_group_2
+     - 2
+     - south-west
+     - MX
+   * - u_group_3
+     - 3
+     - south-east
+     - R180
+
+All four copies are one layout with one power grid. The orientations keep
+the ports of every copy on its spine edge, with the inner end of that edge at
+the die centre.
+
+A partition is about 100 um wide and 176 um tall. Its eight banks stand in
+two columns of four along its west and east edges, with their pins facing the
+centre column, which holds the address generation, the arbiter, the crossbar
+and the lanes. Four 256x64 macros (16.72 um by 42 um) stacked take 168 um of
+the 176 um height. The partition's ports are on its spine edge, with the tap
+pins at the outer end, the tile and aligned pins at the inner end, and clock
+and reset between them. The gap between the two partitions of a row is at
+most 12 um.
+
+The spine is about 100 um tall. Two offset SRAMs are stacked at each end with
+the convert, softmax and sequencer logic of their groups, groups 0 and 2 at
+the west end and groups 1 and 3 at the east end. Two 64x256 macros (33.25 um
+by 46.8 um) stacked take 93.6 um of the spine height. The feature ingress, the
+lateral SRAMs and the fuse and requantize logic sit at the centre, with the
+ring node on their south side.
+
+The die estimate is 222 um wide and 472 um tall, which is two partitions and
+the gap across (212 um) and two partitions and the spine down (452 um), with
+the rest as margin. The outline follows from 54% partition utilization at the
+first placed netlist and is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal group
+     - edge
+     - route
+   * - offset, feature and fused streams
+     - north
+     - over the north partitions on M7 to the spine
+   * - core_clk, core_rst_n
+     - north, centre
+     - down the channel between the north partitions to the spine centre
+   * - ring, ring_clk
+     - south, centre
+     - to the ring node south of the spine centre
+   * - link in and credit out
+     - west
+     - along the spine, within its height
+   * - link out and credit in
+     - east
+     - along the spine, within its height
+
+The link's first stage sits about one third of the way from the west edge and
+its second stage about two thirds, so each of the three cycles from edge to
+edge covers about 74 um. The clock root of core_clk is at the spine centre.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition
+     - top
+   * - M1, M2
+     - cell rails
+     - cell rails in the spine and margins
+   * - M5, M6
+     - straps, with the M6 straps as the partition's supply pins
+     - straps in the spine
+   * - M7
+     - not used
+     - straps over the whole die, joined to the partition M6 pins
+   * - M8, M9
+     - not used
+     - power-only mesh, bumps on M9
+
+Routing is M1 to M6 in a partition and M1 to M7 at the top. M8 and M9 carry
+power only. Bumps are on a 50 um grid over the whole outline, centred on the
+die, with VDD and VSS alternating as a checkerboard. Each bump is a 25 um
+landing on M9 and feeds its rail through the M9 straps under it. These points
+are the only IR sources. On the planned outline the grid has four columns
+and nine rows, 36 bumps in all and 18 a rail.
+
+The limit is 3% per rail at 1.25 times peak power. The drops of the partition
+and the top add, so the limit is shared between the levels. Static drop is
+linear in current, so at peak power the sum must stay under 2.4%. It is held
+to 2.2% at peak (2.75% at 1.25 times peak power), as 0.5% in the partition
+and 1.7% at the top.
+
+Peak power is measured at the typical corner over the stretch of the workload
+run in which every lane is busy and the link toggles each cycle. The run
+marks that stretch with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``,
+which are the power window at both levels, so strip preloads and idle lanes
+do not dilute it.
+
+The SRAM figures are estimates, because the SRAM Liberty is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power used
+     - basis
+   * - fakeram7_64x256
+     - 4.0 mW
+     - 1.0 mW added to the 3.0 mW of its Liberty
+   * - fakeram_256x64
+     - 3.0 mW
+     - the Liberty figure with the clock running, kept as a pessimistic
+       estimate above the 2.5 mW figure
