@@ -1,0 +1,29 @@
+# SRAM clocks
+# The tree builder puts SRAMs and partitions on one macro tree, which clocks the SRAMs well ahead
+# of the flops that drive them and costs hold buffers on every SRAM input. Their clock pins are
+# taken off the root net here and hung on the nearest leaf of the register tree once it is built.
+# The partitions stay on the tree, which balances them by the insertion delay of their views.
+set sram_clocks {}
+foreach inst [concat [find_insts fakeram7_64x256] [find_insts fakeram_256x64]] {
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# Only flop clock pins mark the leaves, because a partition's pin is clocked early by its own
+# insertion delay and a clock gate's output is not a leaf of the ungated tree.
+set register_sinks {}
+foreach iterm [clock_net_sinks $sram_clocks] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend register_sinks $iterm
+  }
+}
+
+# tree
+# BUFx12 at the root and on the trunk, with M5 wires, keeps the insertion low on a die of this size.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list [lmap size {BUFx4 BUFx6f BUFx8 BUFx12} {cell_name $size $main_vt}] \
+  -root_buf [cell_name BUFx12 $main_vt]
+
+attach_macro_clocks $sram_clocks $register_sinks

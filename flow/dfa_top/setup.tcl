@@ -1,0 +1,65 @@
+set design dfa_top
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir [file join $root build $design]
+
+# the partitions are hardened, so synthesis reads them as black boxes from their Liberty
+set rtl_files [concat \
+  [lsort [glob -nocomplain [file join $root rtl common *.sv]]] \
+  [lsort [glob -nocomplain [file join $root rtl top *.sv]]]]
+if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
+  set rtl_files $::env(RTL_FILES)
+}
+
+set macros {fakeram_256x64 fakeram7_64x256 dfa_group}
+set groups {u_group_0 u_group_1 u_group_2 u_group_3}
+set clock_port core_clk
+set period_ps 937
+
+# partition views
+# The partition's abstract and timing views come from its own build, one Liberty file a corner,
+# so the kit's lookup is extended for that one macro.
+set group_views [file join $root build dfa_group]
+if {[info exists ::env(GROUP_VIEWS)] && $::env(GROUP_VIEWS) ne ""} {
+  set group_views $::env(GROUP_VIEWS)
+}
+
+proc macro_lef {name} {
+  global platform_dir group_views
+  if {$name eq "dfa_group"} {
+    return [file join $group_views dfa_group.lef]
+  }
+  return [file join $platform_dir lef $name.lef]
+}
+
+proc macro_lib {name} {
+  global platform_dir group_views
+  if {$name ne "dfa_group"} {
+    return [file join $platform_dir lib NLDM $name.lib]
+  }
+  set corner slow
+  if {[uplevel 1 {info exists corner}]} {
+    set corner [uplevel 1 {set corner}]
+  }
+  return [file join $group_views dfa_group_$corner.lib]
+}
+
+# rvt everywhere, lvt and slvt only where repair needs them
+set main_vt RVT
+set other_vts {LVT SLVT}
+set slvt_limit 0.35
+
+set keep_modules {}
+
+# scan
+# Chains 4 and 5 hold the top's core registers and chain 6 the ring registers. Synchronizer
+# stages stay plain flops, so that no chain ends on a first stage.
+set scan_enable scan_en
+set scan_exclude {*sync.stage_*}
+set scan_chains {
+  {scan_in[4] scan_out[4] core_clk}
+  {scan_in[5] scan_out[5] core_clk}
+  {scan_in[6] scan_out[6] ring_clk}
+}
+
+set flow_sdc [file join $root constraints dfa_top_flow.sdc]
+set view_sdc [file join $root constraints dfa_top_func.sdc]
