@@ -310,19 +310,19 @@ Scan ports
      - in
      - core_clk and ring_clk
      - south
-     - shift mode only
+     - held at 0 in func mode
    * - scan_in
      - 7
      - in
      - bits 0 to 5 core_clk, bit 6 ring_clk
      - south
-     - shift mode only
+     - 200 ps in and out, on the clock of the chain
    * - scan_out
      - 7
      - out
      - bits 0 to 5 core_clk, bit 6 ring_clk
      - south
-     - shift mode only
+     - 200 ps in and out, on the clock of the chain
 
 Chains 0 to 3 run through partitions 0 to 3, chains 4 and 5 through the top's
 core registers and chain 6 through the ring registers. In shift mode
@@ -502,7 +502,9 @@ Frame start, alignment and abort
 Each input holds its frame-start beat (TREADY low) until the other input
 presents a frame-start beat as well. With equal frame numbers both beats are
 accepted together. With different numbers, the stream whose number is older
-(``(a - b) mod 256 >= 128`` means a is older) drops its frame, which means
+drops its frame. With ``d = (offset number - feature number) mod 256``, the
+feature stream is older for d from 1 to 127 and the offset stream for d from
+128 to 255. Dropping a frame means
 that its beats are accepted and discarded up to its next frame-start beat,
 and that beat is compared again. The settings set of a
 frame is the one that the core holds when the frame-start beats are
@@ -681,7 +683,7 @@ after the pin falls until it is released.
        to a frame-start beat
      - unaffected
    * - fused_*
-     - TVALID falls in the cycle after the pin falls, even with TREADY low,
+     - TVALID falls as soon as the pin falls, even with TREADY low,
        and a partial pixel is lost. The first beat after release is a
        frame-start beat
      - unaffected
@@ -691,8 +693,9 @@ after the pin falls until it is released.
    * - ring_*
      - unaffected, registers keep their values
      - bytes are forwarded unchanged one cycle later and no frame is acted
-       on. Frames that start after release are decoded again, and the
-       registers hold their reset values
+       on. Frames that start two or more ring cycles after release are
+       decoded again, a frame that starts in the first cycle may pass
+       undecoded, and the registers hold their reset values
    * - scan_*
      - shift mode only
      - shift mode only

@@ -207,11 +207,13 @@ bits):
 ::
 
    sum = aligned + lat                    (17 bits signed)
-   v   = sum * SCALE                      (33 bits signed)
+   v   = sum * SCALE                      (33 bits signed, exact)
    v   = SHIFT == 0 ? v : (v + 2^(SHIFT-1)) >>> SHIFT
    out = clamp(v + ZERO_POINT, -128, 127)
 
-The rounding is to nearest with ties toward plus infinity.
+The rounding is to nearest with ties toward plus infinity. Every step is
+exact: the rounding addition can carry into a 34th bit, which the
+requantizer keeps.
 
 Streams
 -------
@@ -450,6 +452,42 @@ returns pixels in the order it received them. The top issues a pixel only
 while its result buffer has room for every pixel in flight, so the result
 port has no ready. The tile port has no ready either, because a coarse write
 always wins its bank cycle.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, in the partition next to
+its pin and in the top's boundary registers, and the top wire between them
+can be 150 um long. Each side gets 450 ps of the 937 ps period as its
+external budget, with a minimum of 0 ps. The split below comes from static
+timing at SS on RVT cells with a 150 um M4 wire, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ps)
+     - top to partition
+     - partition to top
+   * - period less setup uncertainty
+     - 907
+     - 907
+   * - external budget (SDC maximum)
+     - 450
+     - 450
+   * - partition part: pin buffer, setup, skew (input) or clock to output,
+       pin driver, skew (output)
+     - 116
+     - 152
+   * - partition margin
+     - 341
+     - 305
+   * - top part: clock to output or pin buffer and setup, 150 um wire with
+       two BUFx4, skew
+     - 250
+     - 268
+   * - top margin
+     - 200
+     - 182
 
 Partition structure
 ~~~~~~~~~~~~~~~~~~~
@@ -699,7 +737,8 @@ Register map
      - 0
      - [15:0] write frames with a bad CRC, saturating. Any write clears it
 
-Other addresses read 0 and ignore writes, and so do address bits 1:0. Writes
+Other addresses, and addresses that are not a multiple of 4, read 0 and ignore
+writes. The value of a read is taken when its address byte arrives. Writes
 to ID and STATUS are ignored. Register fields not listed read 0. STATUS is
 cleared by a core reset and by a clear request. When a clear and a new event
 meet in one cycle the event wins, so no event is lost. A status bit reaches
@@ -709,7 +748,8 @@ cycles after the event.
 The ring counts bytes on ``ring_in_valid``, so gaps within a frame are
 allowed. A start byte in mid-frame begins a new frame and the partial one is
 dropped without any action. CRC_ERRORS counts write frames addressed to this
-node whose CRC is bad. A queued commit copies the registers when its transfer
+node whose CRC is bad, a bad write to CRC_ERRORS itself included, and only a
+write with a good CRC clears it. Read frames are never counted. A queued commit copies the registers when its transfer
 starts, so commits that wait merge into one.
 
 Settings transfer
