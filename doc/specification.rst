@@ -451,7 +451,15 @@ Taps of a pixel come in index order, and pixels in issue order. A partition
 returns pixels in the order it received them. The top issues a pixel only
 while its result buffer has room for every pixel in flight, so the result
 port has no ready. The tile port has no ready either, because a coarse write
-always wins its bank cycle.
+always wins its bank cycle. A tap moves when tap_valid and tap_ready are
+high in the same cycle. tap_ready is registered and falls while two FIFO
+entries are still free, which covers the tap held in the input register.
+tap_weight never exceeds 65536 and tap_index never exceeds 8. The four quads
+of a coarse beat come in four consecutive cycles with no gap, because the
+write is scheduled while the third quad arrives. aligned_data is meaningful
+only with aligned_valid. A pixel's first result beat leaves at least 21
+cycles after its last tap enters, and tap_ready and aligned_valid are low
+from the second edge after rst_n falls at the partition pin.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
