@@ -96,7 +96,8 @@
   "model": "model/dfa_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "dfa_group"
   ],
   "platform": "asap7",
   "flow": null,

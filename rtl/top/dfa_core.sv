@@ -298,6 +298,7 @@ module dfa_core (
     pixel_convert u_pixel_convert (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .flush      (flush),
       .in_valid   (convert_in_valid),
       .in_ready   (convert_in_ready),
@@ -317,6 +318,7 @@ module dfa_core (
     ) u_tap_sequencer (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .flush           (flush),
       .next_parity     (next_parity),
       .abort_pending   (abort_pending),
@@ -402,6 +404,7 @@ module dfa_core (
   fuse_unit u_fuse_unit (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .flush            (flush),
     .next_parity      (next_parity),
     .abort_pending    (abort_pending),

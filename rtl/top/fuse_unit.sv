@@ -1,6 +1,7 @@
 module fuse_unit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             flush,
   input  logic             next_parity,
   input  logic             abort_pending,
@@ -57,7 +58,7 @@ module fuse_unit (
 
   assign stopped = abort_pending & (parity == abort_parity);
   assign begin_pixel = ~busy & (&result_ready) & lateral_ready & egress_room & ~stopped;
-  assign finish = busy & (step == 4'd9);
+  assign finish = busy & (step == 4'd15);
   assign pair = row[10:1];
   assign pair_end = (&column) & row[0];
   assign strip_done = pair_end & (pair == set_row_pairs[parity]);
@@ -96,17 +97,20 @@ module fuse_unit (
     end
   end
 
-  // Words 2g and 2g+1 of the lateral pixel are read in steps 2g and 2g+1, so
-  // beat g leaves for requantization in step 2g+3.
+  // Words 2g and 2g+1 of the lateral pixel are read in steps 4g and 4g+1, so
+  // beat g leaves for requantization in step 4g+3. The requantizer shares its
+  // multipliers over four cycles and takes a beat at most every fourth cycle.
+  // The pixel finishes with its last beat, so the egress room seen by the
+  // next pixel already counts that beat.
   logic       capture_low;
   logic       capture_high;
   logic [1:0] capture_group;
 
-  assign lateral_read = busy & ~step[3];
-  assign lateral_word = step[2:0];
-  assign capture_low = busy & step[0] & ~step[3];
-  assign capture_high = busy & ~step[0] & (step != 4'd0) & (step <= 4'd8);
-  assign capture_group = step[2:1] - 2'd1;
+  assign lateral_read = busy & ~step[1];
+  assign lateral_word = {step[3:2], step[0]};
+  assign capture_low = busy & (step[1:0] == 2'd1);
+  assign capture_high = busy & (step[1:0] == 2'd2);
+  assign capture_group = step[3:2];
 
   logic [127:0]     lateral_low;
   logic [127:0]     lateral_high;
@@ -147,6 +151,7 @@ module fuse_unit (
   fuse_requant u_requant (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (requant_valid),
     .in_aligned (aligned),
     .in_lateral ({lateral_high, lateral_low}),

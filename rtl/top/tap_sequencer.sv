@@ -4,6 +4,7 @@ module tap_sequencer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  flush,
   input  logic                  next_parity,
   input  logic                  abort_pending,
@@ -64,7 +65,28 @@ module tap_sequencer #(
   assign pair_end = pixel_done & (&column) & row[0];
   assign row_end = row == {set_row_pairs[parity], 1'b1};
   assign strip_end = strip == set_strips[parity];
-  assign convert_ready = pixel_done;
+  assign convert_ready = start & issue;
+
+  // pixel copy
+  // The converted pixel is copied when its first tap leaves, so that the
+  // converter can fill its output again while the other eight taps go out.
+  logic              copy_clk;
+  logic [8:1][15:0]  held_dy;
+  logic [8:1][15:0]  held_dx;
+  logic [8:1][16:0]  held_weight;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (convert_ready),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    held_dy <= convert_dy[8:1];
+    held_dx <= convert_dx[8:1];
+    held_weight <= convert_weight[8:1];
+  end
 
   // tap select
   logic [15:0] select_dy;
@@ -77,9 +99,9 @@ module tap_sequencer #(
     select_weight = convert_weight[0];
     for (int i = 1; i < 9; i++) begin
       if (next_tap == 4'(i)) begin
-        select_dy = convert_dy[i];
-        select_dx = convert_dx[i];
-        select_weight = convert_weight[i];
+        select_dy = held_dy[i];
+        select_dx = held_dx[i];
+        select_weight = held_weight[i];
       end
     end
   end
