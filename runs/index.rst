@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. The records
+below the table give the cause and the fix for the runs that decided
+something. Times are from the machine of the run, on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - dfa_group
+     - 867c071
+     - placement (timing repair)
+     - -84 at SS, flow estimate
+     - -51,700
+     - not run
+     - not run
+     - not run
+     - 9,499 um2 synthesized, 32,441 cells
+   * - r02
+     - dfa_top
+     - b0e3f83
+     - bench at RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records
+-------
+
+* r01, first placement of the partition: r01-group-first-placement.rst
+* r02, area of the top's arithmetic: r02-top-arithmetic-area.rst
