@@ -3,14 +3,19 @@
 SIGNOFF ?= signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-group-place ci-top-synth ci-early ci-targets ci-targets-fault
+.PHONY: ci ci-function ci-reset-x ci-group-place ci-top-synth ci-early ci-targets ci-targets-fault
 
-ci: ci-function ci-group-place ci-top-synth ci-early ci-targets ci-targets-fault
+ci: ci-function ci-reset-x ci-group-place ci-top-synth ci-early ci-targets ci-targets-fault
 
 # bench and mutants at both levels; the partition is tested where it stands in the top
 ci-function:
 	$(SIGNOFF) run signoff/dfa_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/dfa_group.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_group
+
+# no control output of the top is unknown after reset (Icarus, four states)
+ci-reset-x:
+	checks/reset_x.sh > build/reset_x.log 2>&1 || { tail -20 build/reset_x.log; exit 1; }
+	@tail -2 build/reset_x.log
 
 # the partition through global placement, with the flow's own gates: unconstrained endpoints,
 # constraints that match nothing, illegal macros and unconnected supplies

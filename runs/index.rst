@@ -38,9 +38,20 @@ something. Times are from the machine of the run, on eight threads.
      - n/a
      - n/a
      - n/a
+   * - r03
+     - dfa_top
+     - this commit
+     - four-state reset check at RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
 
 * r01, first placement of the partition: r01-group-first-placement.rst
 * r02, area of the top's arithmetic: r02-top-arithmetic-area.rst
+* r03, four-state reset check of the top: r03-reset-x.rst

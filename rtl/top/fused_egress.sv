@@ -155,9 +155,25 @@ module fused_egress #(
 
   assign fused_tvalid = output_valid & rst_n;
 
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (present),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    fused_tdata <= entry_data[head];
+  end
+
+  // side-band bits are known from reset on, so a consumer never sees an unknown mark
   always_ff @(posedge clk) begin
-    if (present) begin
-      fused_tdata <= entry_data[head];
+    if (!rst_n) begin
+      fused_tuser <= '0;
+      fused_tlast <= 1'b0;
+    end else if (present) begin
       fused_tuser <= {meta_number[head], 6'd0, meta_strip_start[head], meta_frame_start[head]};
       fused_tlast <= meta_last[head];
     end
