@@ -35,7 +35,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        fused, and a pair is issued only when every row that it can reach is
        loaded.
      - test=window
-     - planned
+     - passes, bench on commit f72490f
    * - R2
      - serious
      - The tap port had no flow control. A coarse write stalls the lanes for
@@ -44,7 +44,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
      - Four-entry tap FIFO in the partition, with tap_ready to the top.
      - RTL assertion that the tap FIFO never overflows, and test=workload
        comparing every pixel with the model
-     - planned
+     - bench passes on commit f72490f with the assertion in the RTL
    * - R3
      - serious
      - The stream order was not stated. Offsets in raster order for a frame
@@ -57,7 +57,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        order sets a sticky error bit, and beats are dropped up to the next
        frame start. The specification shows that the order cannot deadlock.
      - test=order
-     - planned
+     - passes, bench on commit f72490f
    * - R4
      - serious
      - Settings crossed as a toggle with held data and were read at frame
@@ -70,7 +70,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        one copy after its own reset, and neither reset alone raises a request
        on the other side.
      - test=settings
-     - planned
+     - passes, bench on commit f72490f
    * - R5
      - serious
      - Regenerating the CRC on readback hid upstream corruption. A read of
@@ -80,7 +80,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        and with the CRC computed over the received bytes, so an upstream
        error still fails at the master.
      - test=ring
-     - planned
+     - passes, bench on commit f72490f
    * - R6
      - serious
      - A core reset alone in mid-pixel desynchronized the streams. The NPU
@@ -91,7 +91,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        fused stream restarts at a frame start, which the consumer uses to
        resynchronize. The interface document states this.
      - test=resets
-     - planned
+     - passes, bench on commit f72490f
    * - R7
      - serious
      - A link reset alone in mid-traffic lost the two flits in the stages and
@@ -104,7 +104,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        ring reset, and decoding resumes at the next frame start.
      - test=resets (link traffic through a core reset) and test=ring (ring
        reset while frames pass to another node)
-     - planned
+     - passes, bench on commit f72490f
    * - R8
      - minor
      - Nine softmax weights without an integer bit cannot sum to one. Equal
@@ -114,7 +114,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        tolerance of their sum (9 LSBs).
      - test=bf16, and the softmax checks of the model on equal, saturated
        and one-hot logits
-     - planned
+     - passes, bench on commit f72490f
    * - R9
      - serious
      - The lanes alone (32 multipliers of 16 by at least 12 bits) point to
@@ -129,7 +129,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        buffering.
      - first synthesis counts at both levels and placed utilization, in the
        run records (not yet run)
-     - planned
+     - partition counted (44,644 cells, flow synthesis); top count and placed utilization open
    * - R10
      - serious
      - The IR split of 0.6% and 1.8% sat exactly at 2.4% (3.0% at 1.25 times
@@ -141,7 +141,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        the top, 2.75% at 1.25 times peak.
      - sign-off power and IR at both levels, and the IR maps per rail (not
        yet run)
-     - planned
+     - not yet run
    * - R11
      - serious
      - With scan_en held at 1 in the shift constraints of the flow, OpenSTA
@@ -151,7 +151,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        shift mode holds it at 1.
      - sign-off hold in shift mode at FF at both levels, and the scan shift
        simulation through every chain (not yet run)
-     - planned
+     - not yet run
    * - R12
      - minor
      - The 256x64 Liberty gives 2 x 1.345 pJ a clock cycle plus 0.13 mW of
@@ -161,7 +161,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        Each 64x256 SRAM gets 1.0 mW on top of the 3.0 mW of its Liberty, 4 mW
        in all.
      - the power instance figures read by the IR analysis (not yet run)
-     - planned
+     - not yet run
    * - S1
      - serious
      - An order error on the feature stream while every slot was loaded hung
@@ -171,7 +171,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        every slot is freed, the buffers are emptied, and both ingresses
        restart at the same next frame.
      - test=order
-     - planned
+     - passes, bench on commit f72490f
    * - S2
      - serious
      - The slot states did not identify the row. With rows mod 16 = 8, for
@@ -182,7 +182,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        pair is issued only on rows with the tag of the current strip and
        frame.
      - test=window with H = 48
-     - planned
+     - passes, bench on commit f72490f
    * - S3
      - serious
      - After a core reset the two input streams could restart on different
@@ -190,7 +190,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
      - Frame-start beats carry the frame number in TUSER[15:8], and the two
        ingresses align on it.
      - test=order and test=resets
-     - planned
+     - passes, bench on commit f72490f
    * - S4
      - serious
      - The first frame after a core reset could run with the reset settings,
@@ -198,7 +198,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
      - offset_tready and feature_tready stay low until the core's settings
        copy has arrived.
      - test=settings
-     - planned
+     - passes, bench on commit f72490f
    * - S5
      - serious
      - New settings could apply to the last pixels of the previous frame,
@@ -207,7 +207,7 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
      - The set is chosen when a frame's start beats are accepted and travels
        with the frame through every unit.
      - test=settings
-     - planned
+     - passes, bench on commit f72490f
    * - S6
      - serious
      - The rows and columns sent at the frame edges were undefined, so a
@@ -216,4 +216,4 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
      - Only rows and columns inside the frame are sent, and the interface
        document gives the beat counts.
      - test=edges
-     - planned
+     - passes, bench on commit f72490f

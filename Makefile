@@ -1,0 +1,165 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export THREADS ?= 8
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+.PHONY: FORCE group-checked group-synth group-floorplan group-place group-cts group-route group-final group-views group-gds group-picture
+
+FORCE:
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+LIB_TCL := $(wildcard flow/lib/*.tcl)
+
+# A stage reruns when the content of its inputs changes. Each stage has a hash file that is
+# rewritten only when the hash of its inputs differs, and the stage's output depends on it.
+define content_hash
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# dfa_group
+
+GROUP := build/dfa_group
+GROUP_FLOW := flow/dfa_group
+GROUP_RTL ?= rtl/common/clock_gate.sv rtl/common/sram_256x64.sv $(sort $(wildcard rtl/group/*.sv))
+GROUP_SDC := $(wildcard constraints/dfa_group_*.sdc)
+GROUP_RUN = cd $(GROUP) && BLOCK=dfa_group
+
+$(GROUP)/hash/synth: FORCE
+	$(call content_hash,$(GROUP_RTL) flow/scripts/synth.tcl flow/lib/asap7.tcl $(GROUP_FLOW)/setup.tcl,$(GROUP_RTL))
+$(GROUP)/hash/floorplan: $(GROUP)/1_synth.v FORCE
+	$(call content_hash,$(GROUP)/1_synth.v flow/scripts/floorplan.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_FLOW)/floorplan.tcl $(GROUP_FLOW)/pdn.tcl $(GROUP_SDC),$(THREADS))
+$(GROUP)/hash/place: $(GROUP)/2_floorplan.odb FORCE
+	$(call content_hash,$(GROUP)/2_floorplan.odb flow/scripts/place.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_SDC),$(THREADS))
+$(GROUP)/hash/cts: $(GROUP)/3_place.odb FORCE
+	$(call content_hash,$(GROUP)/3_place.odb flow/scripts/cts.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_FLOW)/clock.tcl $(GROUP_SDC),$(THREADS))
+$(GROUP)/hash/route: $(GROUP)/4_cts.odb FORCE
+	$(call content_hash,$(GROUP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_SDC),$(THREADS))
+$(GROUP)/hash/final: $(GROUP)/5_route.odb FORCE
+	$(call content_hash,$(GROUP)/5_route.odb flow/scripts/finish.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_FLOW)/eco.tcl $(GROUP_SDC),$(THREADS))
+$(GROUP)/hash/views: $(GROUP)/6_final.odb FORCE
+	$(call content_hash,$(GROUP)/6_final.odb flow/scripts/views.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_SDC),)
+$(GROUP)/hash/gds: $(GROUP)/6_final.def FORCE
+	$(call content_hash,$(GROUP)/6_final.def,$(ASAP7_GDS))
+
+$(GROUP)/1_synth.v: $(GROUP)/hash/synth
+	@mkdir -p $(GROUP)/logs
+	$(GROUP_RUN) RTL_FILES="$(abspath $(GROUP_RTL))" $(YOSYS) -c $(CURDIR)/flow/scripts/synth.tcl > logs/1_synth.log
+	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells' $(GROUP)/reports/synth_stat.txt
+
+$(GROUP)/2_floorplan.odb: $(GROUP)/hash/floorplan
+	$(GROUP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/floorplan.tcl > logs/2_floorplan.log 2>&1
+
+$(GROUP)/3_place.odb: $(GROUP)/hash/place
+	$(GROUP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/place.tcl > logs/3_place.log 2>&1
+
+# the placed partition as far as the landing checks go, without timing repair
+$(GROUP)/3_1_checked.odb: $(GROUP)/2_floorplan.odb flow/scripts/place.tcl
+	$(GROUP_RUN) STOP_AFTER_CHECKS=1 $(OPENROAD) -exit -no_init -no_splash -log logs/3_1_checked.log $(CURDIR)/flow/scripts/place.tcl > /dev/null
+
+$(GROUP)/4_cts.odb: $(GROUP)/hash/cts
+	$(GROUP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/cts.tcl > logs/4_cts.log 2>&1
+
+$(GROUP)/5_route.odb: $(GROUP)/hash/route
+	$(GROUP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/route.tcl > logs/5_route.log 2>&1
+
+$(GROUP)/6_final.odb: $(GROUP)/hash/final
+	$(GROUP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/finish.tcl > logs/6_final.log 2>&1
+
+$(GROUP)/6_final.def $(GROUP)/6_final.v: $(GROUP)/6_final.odb
+
+# one corner a session, so that no view takes another corner's clock-to-output
+$(GROUP)/dfa_group_slow.lib: $(GROUP)/hash/views
+	$(GROUP_RUN) CORNER=slow $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/views.tcl > logs/6_views_slow.log 2>&1
+$(GROUP)/dfa_group_typical.lib: $(GROUP)/hash/views
+	$(GROUP_RUN) CORNER=typical $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/views.tcl > logs/6_views_typical.log 2>&1
+$(GROUP)/dfa_group_fast.lib: $(GROUP)/hash/views
+	$(GROUP_RUN) CORNER=fast $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/views.tcl > logs/6_views_fast.log 2>&1
+$(GROUP)/dfa_group.lef: $(GROUP)/dfa_group_typical.lib
+
+# the technology file names its LEFs relative to the DEF's folder, so it is written there
+$(GROUP)/6_final.gds: $(GROUP)/hash/gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(GROUP)/klayout.lyt --reference-dir $(GROUP) \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7_LEF) $(ASAP7)/lef/fakeram_256x64.lef
+	$(GROUP_RUN) GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=dfa_group \
+	  -rd in_def=6_final.def -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=klayout.lyt -rd out_file=6_final.gds -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1
+
+$(GROUP)/reports/layout.png: $(GROUP)/6_final.gds flow/scripts/picture.py
+	$(GROUP_RUN) $(KLAYOUT) -zz -rd gds=6_final.gds -rd out=reports/layout.png \
+	  -r $(CURDIR)/flow/scripts/picture.py > logs/6_picture.log 2>&1
+
+group-synth: $(GROUP)/1_synth.v
+group-floorplan: $(GROUP)/2_floorplan.odb
+group-place: $(GROUP)/3_place.odb
+group-checked: $(GROUP)/3_1_checked.odb
+group-cts: $(GROUP)/4_cts.odb
+group-route: $(GROUP)/5_route.odb
+group-views: $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_group_typical.lib $(GROUP)/dfa_group_fast.lib
+group-gds: $(GROUP)/6_final.gds
+group-picture: $(GROUP)/reports/layout.png
+group-final: $(GROUP)/6_final.odb group-views group-gds group-picture
+
+# dfa_top
+
+TOP := build/dfa_top
+TOP_FLOW := flow/dfa_top
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := $(wildcard constraints/dfa_top_*.sdc)
+TOP_VIEWS := $(GROUP)/dfa_group.lef $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_group_typical.lib $(GROUP)/dfa_group_fast.lib
+TOP_RUN = cd $(TOP) && BLOCK=dfa_top
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+$(TOP)/hash/synth: FORCE
+	$(call content_hash,$(TOP_RTL) $(wildcard $(TOP_VIEWS)) flow/scripts/synth.tcl flow/lib/asap7.tcl $(TOP_FLOW)/setup.tcl,$(TOP_RTL))
+$(TOP)/hash/floorplan: $(TOP)/1_synth.v FORCE
+	$(call content_hash,$(TOP)/1_synth.v $(TOP_VIEWS) flow/scripts/floorplan.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC),$(THREADS))
+$(TOP)/hash/place: $(TOP)/2_floorplan.odb FORCE
+	$(call content_hash,$(TOP)/2_floorplan.odb flow/scripts/place.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(THREADS))
+$(TOP)/hash/cts: $(TOP)/3_place.odb FORCE
+	$(call content_hash,$(TOP)/3_place.odb flow/scripts/cts.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock.tcl $(TOP_SDC),$(THREADS))
+$(TOP)/hash/route: $(TOP)/4_cts.odb FORCE
+	$(call content_hash,$(TOP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(THREADS))
+$(TOP)/hash/final: $(TOP)/5_route.odb FORCE
+	$(call content_hash,$(TOP)/5_route.odb flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_SDC),$(THREADS))
+
+$(TOP)/1_synth.v: $(TOP)/hash/synth
+	@mkdir -p $(TOP)/logs
+	$(TOP_RUN) RTL_FILES="$(abspath $(TOP_RTL))" $(YOSYS) -c $(CURDIR)/flow/scripts/synth.tcl > logs/1_synth.log
+	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells' $(TOP)/reports/synth_stat.txt
+
+$(TOP)/2_floorplan.odb: $(TOP)/hash/floorplan
+	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/floorplan.tcl > logs/2_floorplan.log 2>&1
+
+$(TOP)/3_place.odb: $(TOP)/hash/place
+	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/place.tcl > logs/3_place.log 2>&1
+
+$(TOP)/4_cts.odb: $(TOP)/hash/cts
+	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/cts.tcl > logs/4_cts.log 2>&1
+
+$(TOP)/5_route.odb: $(TOP)/hash/route
+	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/route.tcl > logs/5_route.log 2>&1
+
+$(TOP)/6_final.odb: $(TOP)/hash/final
+	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/finish.tcl > logs/6_final.log 2>&1
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+
+include flow/ci.mk

@@ -1,0 +1,23 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cell rails and straps
+# The M6 straps are the block's supply pins, so the top joins them from above anywhere along their length.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# tile banks
+# The banks' supply pins are M4 bars across their whole width. The core's M5 straps pass over them,
+# and this grid adds the vias.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macros -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] .. lib flow.tcl]
+open_block $::env(BLOCK)
+load_stage 5_route 1
+
+source [file join $block_dir eco.tcl]
+
+# fill
+# Only plain fillers go in after routing, because decap cells can break spacing to routed wires.
+filler_placement [lmap name {FILLER FILLERxp5} {cell_name $name $main_vt}]
+global_connect
+check_legal 6_final
+check_supply {VDD VSS}
+
+# the database and the DEF are written before extraction, which drops the router's patches
+save_stage 6_final
+write_def [file join $build_dir 6_final.def]
+write_verilog -remove_cells [lmap name {FILLER FILLERxp5 TAPCELL} {cell_name $name $main_vt}] \
+  [file join $build_dir 6_final.v]
+
+# signed-off figures come from the sign-off run, these are the flow's own
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir 6_final.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
+}
+report_stage 6_final
+report_clock_skew -digits 1 > [file join $build_dir reports 6_final_skew.rpt]
+report_power -scene slow > [file join $build_dir reports 6_final_power.rpt]
+
+# supply drop at the slow corner, fed over the M6 pins
+# The partition's share of the drop budget is 0.5%, judged at sign-off on the workload's
+# activity. This estimate takes the default activity and is only a guide.
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+    -voltage_file [file join $build_dir reports 6_ir_$net.csv]
+}
+report_functional 6_final

@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] .. lib flow.tcl]
+open_block $::env(BLOCK)
+load_stage 2_floorplan
+
+# scan flops
+# DFFHQN and SDFH share D, CLK and QN, so the swap changes no function while the enable is low.
+set swapped [swap_scan_flops $scan_enable $scan_exclude]
+puts "swapped $swapped flops for scan flops"
+global_connect
+set wide [wide_nets 64]
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.70
+estimate_parasitics -placement
+repair_tie_fanout -separation 2 [get_lib_pins */[cell_name TIELOx1 $main_vt]/L]
+repair_tie_fanout -separation 2 [get_lib_pins */[cell_name TIEHIx1 $main_vt]/H]
+save_stage 3_1_global_place
+
+# scan chains
+set stitched [stitch_scan_chains $scan_chains 10.0 [cell_name BUFx4f $main_vt]]
+write_scan_chains $stitched [file join $build_dir reports scan_chains.txt]
+foreach item $stitched {
+  puts "scan chain [lindex $item 0] to [lindex $item 1]: [llength [lindex $item 2]] flops"
+}
+estimate_parasitics -placement
+
+# electrical repair
+buffer_ports -inputs -outputs -buffer_cell [cell_name BUFx4f $main_vt]
+estimate_parasitics -placement
+repair_design
+rebuffer_wide_nets $wide
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# checks that gate every landing
+check_endpoints
+check_macros 0.5
+check_supply {VDD VSS}
+
+# the landing checks end here, before timing repair
+if {[info exists ::env(STOP_AFTER_CHECKS)]} {
+  save_stage 3_1_checked
+  exit 0
+}
+
+# timing repair
+# Only the fast flavours that the Vt plan allows are free, and SLVT is held back until LVT is spent.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [dont_use_cells]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_legal 3_place
+global_connect
+estimate_parasitics -placement
+
+save_stage 3_place
+report_stage 3_place
+report_functional 3_place

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] .. lib flow.tcl]
+open_block $::env(BLOCK)
+load_stage 4_cts 1
+
+# layers
+# Signals route on M2 to M6, the clock on M4 to M6. The block's supply pins are on M6 and nothing
+# goes above it, so the top keeps M7 for its own straps and buses.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# global route
+pin_access
+global_route -congestion_report_file [file join $build_dir reports 5_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_before_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt]
+global_connect
+estimate_parasitics -global_routing
+save_stage 5_1_global_route
+report_stage 5_1_global_route
+
+# detailed routing starts only from a nearly met design
+set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+if {$setup_slack < $route_setup_gate_ps} {
+  fail [format "setup slack %.1f ps after global routing is below %.1f ps, detailed routing not started" \
+    $setup_slack $route_setup_gate_ps]
+}
+
+# detailed route
+detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] \
+  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1
+
+# antennas
+set rounds 0
+while {[check_antennas -report_file [file join $build_dir reports 5_antennas.rpt]] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1
+  incr rounds
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  fail "$violations routing violations remain"
+}
+save_stage 5_route
+report_functional 5_route
