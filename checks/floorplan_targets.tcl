@@ -298,58 +298,50 @@ if {[llength $plain] > 0} {
   pass_item "$scan_flops scan flops, no plain flip-flop outside the synchronizers"
 }
 
-# chains: walk from each scan_in bit through the SI pins
-set chained 0
-foreach port [ports_like scan_in*] {
-  set net [[$block findBTerm $port] getNet]
-  set length 0
-  set seen [dict create]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-          break
+# chains: walk from each scan_in bit through the SI pins, across the buffers and inverters of the chain
+proc next_scan_input {net} {
+  set frontier [list $net]
+  for {set hops 0} {$hops < 16 && [llength $frontier] > 0} {incr hops} {
+    set next {}
+    foreach current $frontier {
+      if {$current eq "NULL"} {
+        continue
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
         }
-        dict set seen [$inst getName] 1
-        incr length
-        set out [$inst findITerm QN]
-        if {$out eq "NULL"} {
-          set out [$inst findITerm Q]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
         }
-        set next [$out getNet]
-        # through buffers and inverters of the chain
-        while {$next ne "NULL"} {
-          set hop "NULL"
-          foreach sink [$next getITerms] {
-            set master [[$sink getInst] getMaster]
-            if {[$sink isInputSignal] && ([string match BUF* [$master getName]] || [string match INV* [$master getName]])} {
-              set hop [[[$sink getInst] findITerm Y] getNet]
-              break
-            }
-          }
-          if {$hop eq "NULL"} {
-            break
-          }
-          set found_si 0
-          foreach sink [$next getITerms] {
-            if {[[$sink getMTerm] getName] eq "SI"} {
-              set found_si 1
-            }
-          }
-          if {$found_si} {
-            break
-          }
-          set next $hop
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
         }
-        break
       }
     }
-    if {$next eq $net} {
+    set frontier $next
+  }
+  return "NULL"
+}
+
+set chained 0
+foreach port [ports_like scan_in*] {
+  set iterm [next_scan_input [[$block findBTerm $port] getNet]]
+  set length 0
+  set seen [dict create]
+  while {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} {
       break
     }
-    set net $next
+    dict set seen [$inst getName] 1
+    incr length
+    set out [$inst findITerm QN]
+    if {$out eq "NULL"} {
+      set out [$inst findITerm Q]
+    }
+    set iterm [next_scan_input [$out getNet]]
   }
   puts "  chain from $port: $length scan flops"
   set chained [expr {$chained + $length}]

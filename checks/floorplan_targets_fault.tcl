@@ -8,6 +8,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_db build/dfa_group/3_1_checked.odb
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
   }
 }

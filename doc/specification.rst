@@ -925,7 +925,14 @@ Cell counts
 -----------
 
 The top count excludes the four partitions, which are hardened separately.
-At the estimates the unit holds about 126,000 cells.
+At the estimates the unit holds about 126,000 cells. The counts come from
+the flow's synthesis (RVT at SS, ABC mapped for speed) with
+CHANNELS_PER_LANE at 4. The planned sizes are corrected to these counts,
+so the unit holds about 254,000 cells. The partition lies within its
+ceiling. The top lies above its ceiling, and the size check allows at most
+1.5 times the ceiling, so the top's size is an open item. Most of the top's
+cells are registers: the four pixel converters, the result and egress
+buffers and the link stages hold about 22,000 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -936,11 +943,11 @@ At the estimates the unit holds about 126,000 cells.
      - ceiling
    * - dfa_group
      - 27,000
-     - to be measured
+     - 44,644 (4,281 flip-flops)
      - 54,000
    * - dfa_top
      - 18,000
-     - to be measured
+     - 75,656 (22,082 flip-flops)
      - 36,000
 
 Floorplan and clocking

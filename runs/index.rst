@@ -48,6 +48,16 @@ something. Times are from the machine of the run, on eight threads.
      - n/a
      - n/a
      - n/a
+   * - r04
+     - dfa_group
+     - this commit
+     - placement to the landing checks
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - not run
+     - 53.6% of rows, 125.874 x 177.120 um die
 
 Records
 -------
@@ -55,3 +65,4 @@ Records
 * r01, first placement of the partition: r01-group-first-placement.rst
 * r02, area of the top's arithmetic: r02-top-arithmetic-area.rst
 * r03, four-state reset check of the top: r03-reset-x.rst
+* r04, partition outline for 54% at the checked placement: r04-group-checked-placement.rst

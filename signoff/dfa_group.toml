@@ -17,6 +17,13 @@ sdc = ["constraints/dfa_group_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# the bench instantiates the whole top, so the top's offset buffers need their model here too
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/models/fakeram7_64x256.sv"]
+
 # partition ports, registered on both sides of a top wire of up to 150 um
 [[timing.port]]
 name = "*"

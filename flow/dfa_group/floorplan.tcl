@@ -38,8 +38,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 set target_utilization 0.54
+
+# Port buffers, electrical repair and the chain's buffers grew the cell area by 14.7% from
+# synthesis to the checked placement (run r04), and the target holds there.
+set placement_growth 1.147
 set column_width [expr {$bank_width + $pin_halo}]
-set centre_width [snap [expr {$cell_area / $target_utilization / $core_height}] $site_width]
+set centre_width [snap [expr {$cell_area * $placement_growth / $target_utilization / $core_height}] $site_width]
 set core_width [expr {2 * $column_width + $centre_width}]
 set core_width [snap $core_width $site_width]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -11,7 +11,7 @@ if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
 }
 
 set macros {fakeram_256x64 fakeram7_64x256 dfa_group}
-set block_rtl(dfa_group) [lsort [glob -nocomplain [file join $root rtl group *.sv]]]
+set block_rtl(dfa_group) [file join $root rtl group dfa_group.sv]
 set groups {u_group_0 u_group_1 u_group_2 u_group_3}
 set clock_port core_clk
 set period_ps 937

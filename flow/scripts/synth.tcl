@@ -22,23 +22,17 @@ foreach lib $mapping_libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 # a hardened block without timing views yet stands as the ports of its RTL
-set blackbox_rtl {}
-set blackbox_modules {}
 foreach macro $macros {
   if {[file exists [macro_lib $macro]]} {
     read_liberty -overwrite -setattr liberty_cell -lib [macro_lib $macro]
   } elseif {[info exists block_rtl($macro)]} {
-    set blackbox_rtl [concat $blackbox_rtl $block_rtl($macro)]
-    lappend blackbox_modules $macro
+    read_verilog -sv -lib $block_rtl($macro)
   } else {
     error "no Liberty for $macro: [macro_lib $macro]"
   }
 }
 
-read_slang --top $design --compat=vcs --ignore-assertions --keep-hierarchy {*}$blackbox_rtl {*}$rtl_files
-foreach module $blackbox_modules {
-  blackbox $module
-}
+read_slang --top $design --compat=vcs --ignore-assertions --keep-hierarchy {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
