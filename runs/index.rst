@@ -58,6 +58,16 @@ something. Times are from the machine of the run, on eight threads.
      - not run
      - not run
      - 53.6% of rows, 125.874 x 177.120 um die
+   * - r05
+     - both
+     - ce7e490
+     - bench and mutants at RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 3 survivors, partition 25 of 30 caught
 
 Records
 -------
@@ -66,3 +76,4 @@ Records
 * r02, area of the top's arithmetic: r02-top-arithmetic-area.rst
 * r03, four-state reset check of the top: r03-reset-x.rst
 * r04, partition outline for 54% at the checked placement: r04-group-checked-placement.rst
+* r05, mutants at both levels: r05-mutants.rst
