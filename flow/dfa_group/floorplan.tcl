@@ -39,9 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set target_utilization 0.54
 
-# Port buffers, electrical repair and the chain's buffers grew the cell area by 14.7% from
-# synthesis to the checked placement (run r04), and the target holds there.
-set placement_growth 1.147
+# Port buffers, electrical repair and the chain's buffers grew the cell area by 5.4% from synthesis
+# to the checked placement of the partition, and the target holds there.
+set placement_growth 1.054
 set column_width [expr {$bank_width + $pin_halo}]
 set centre_width [snap [expr {$cell_area * $placement_growth / $target_utilization / $core_height}] $site_width]
 set core_width [expr {2 * $column_width + $centre_width}]

@@ -18,9 +18,10 @@ set main_vt RVT
 set other_vts {LVT SLVT}
 set slvt_limit 0.35
 
-# Flattened, abc turns the Kogge-Stone adders into near-ripple chains, so the adders and
-# carry-save trees are mapped as modules of their own.
-set keep_modules {group_prefix_adder group_carry_save_tree}
+# Flattened, abc turns the Kogge-Stone adders into near-ripple chains, so each adder is mapped as a
+# module of its own. The carry-save trees are flattened: kept apart, they hid their constant bits
+# from synthesis, which left 7,124 tie cells and 282 constant flops for the same slack.
+set keep_modules {group_prefix_adder}
 
 set flow_sdc [file join $root constraints dfa_group_flow.sdc]
 set func_sdc [file join $root constraints dfa_group_func.sdc]
@@ -37,4 +38,12 @@ set scan_chains {
   {scan_in scan_out core_clk}
 }
 
+# routing
+# The supply pins are the M6 straps and nothing goes above them, so the top keeps M7 for its own
+# straps and buses. Detailed routing starts only from a nearly met design.
+set top_routing_layer M6
 set route_setup_gate_ps -50
+
+# Hold at the bank inputs read 17 ps worse on extracted wires than at global routing, so the repair
+# there keeps a wider margin than at the clock tree.
+set route_hold_margin_ps 25

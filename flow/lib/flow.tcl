@@ -132,10 +132,11 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $found]
 }
 
+# pins on a bottom edge at y, each reaching up into the die
 proc place_edge_pins {names layer x_start y pitch} {
   set x $x_start
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.24}
+    place_pin -pin_name $name -layer $layer -location [list $x [expr {$y + 0.12}]] -pin_size {0.024 0.24}
     set x [expr {$x + $pitch}]
   }
   return $x
@@ -145,7 +146,7 @@ proc std_cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [physical_only $master]} {
       continue
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
@@ -398,10 +399,18 @@ proc check_supply {nets} {
 
 # reports
 
+proc physical_only {master} {
+  return [expr {[$master getType] eq "CORE_WELLTAP" || [string match {FILLER*} [$master getName]]
+    || [string match {DECAP*} [$master getName]] || [string match {TAPCELL*} [$master getName]]}]
+}
+
 proc vt_mix {} {
   set counts {R 0 L 0 SL 0}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[physical_only [$inst getMaster]]} {
+      continue
+    }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> tag]} {
       dict incr counts $tag
       incr total
@@ -574,7 +583,9 @@ proc report_functional {stage} {
 # One round of repair on extracted wires of a routed block. Unchanged cells are locked, so that
 # only new and resized cells move, and only the nets whose pins changed are routed again.
 proc repair_routed {setup_margin hold_margin} {
-  global platform_dir build_dir
+  global platform_dir build_dir top_routing_layer
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   set block [ord::get_db_block]
   set before {}
@@ -607,9 +618,26 @@ proc repair_routed {setup_margin hold_margin} {
       }
     }
   }
-  puts "eco: $touched nets routed again"
-  global_route -end_incremental
+  puts "eco: $touched nets unrouted"
+
+  # The routed wires take their tracks from the incremental global route, which can leave a tile
+  # or two over capacity. The detailed router clears those, and its violations are counted.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 0
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    fail "$violations routing violations after the repair"
+  }
   global_connect
   return $touched
+}
+
+# extracted parasitics, one file read for each corner
+proc annotate_extracted {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }

@@ -6,7 +6,12 @@ source [file join $block_dir eco.tcl]
 
 # fill
 # Only plain fillers go in after routing, because decap cells can break spacing to routed wires.
-filler_placement [lmap name {FILLER FILLERxp5} {cell_name $name $main_vt}]
+# Each flavour has its own, which continue its implant.
+set fillers {}
+foreach vt [concat $main_vt $other_vts] {
+  lappend fillers [cell_name FILLER $vt] [cell_name FILLERxp5 $vt]
+}
+filler_placement $fillers
 global_connect
 check_legal 6_final
 check_supply {VDD VSS}
@@ -14,15 +19,11 @@ check_supply {VDD VSS}
 # the database and the DEF are written before extraction, which drops the router's patches
 save_stage 6_final
 write_def [file join $build_dir 6_final.def]
-write_verilog -remove_cells [lmap name {FILLER FILLERxp5 TAPCELL} {cell_name $name $main_vt}] \
+write_verilog -remove_cells [concat $fillers [cell_name TAPCELL $main_vt]] \
   [file join $build_dir 6_final.v]
 
 # signed-off figures come from the sign-off run, these are the flow's own
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir 6_final.spef]
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 6_final.spef]
-}
+annotate_extracted [file join $build_dir 6_final.spef]
 report_stage 6_final
 report_clock_skew -digits 1 > [file join $build_dir reports 6_final_skew.rpt]
 report_power -scene slow > [file join $build_dir reports 6_final_power.rpt]

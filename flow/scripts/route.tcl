@@ -3,10 +3,9 @@ open_block $::env(BLOCK)
 load_stage 4_cts 1
 
 # layers
-# Signals route on M2 to M6, the clock on M4 to M6. The block's supply pins are on M6 and nothing
-# goes above it, so the top keeps M7 for its own straps and buses.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# The clock routes from M4 up, and no signal goes above the block's top routing layer.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
 # global route
 pin_access
@@ -20,7 +19,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt]
