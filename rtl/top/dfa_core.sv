@@ -128,6 +128,7 @@ module dfa_core (
   offset_ingress u_offset_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .offset_tdata  (offset_tdata),
     .offset_tvalid (offset_tvalid),
     .offset_tready (offset_tready),
@@ -171,6 +172,7 @@ module dfa_core (
   feature_ingress u_feature_ingress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .feature_tdata  (feature_tdata),
     .feature_tvalid (feature_tvalid),
     .feature_tready (feature_tready),
@@ -248,6 +250,7 @@ module dfa_core (
   lateral_buffer u_lateral_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (flush),
     .write_group   (lateral_write_group),
     .write_ready   (lateral_write_ready),
@@ -352,6 +355,7 @@ module dfa_core (
     feature_tile_dispatch u_tile_dispatch (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .beat_valid  (coarse_valid[g]),
       .beat_data   (coarse_data),
       .beat_slot   (coarse_slot),

@@ -1,6 +1,7 @@
 module feature_ingress (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [255:0]    feature_tdata,
   input  logic            feature_tvalid,
@@ -55,37 +56,61 @@ module feature_ingress (
   } phase_t;
 
   // input skid buffer, keeping only the user bits that are checked
+  // tready comes from its own register to keep the port path short
   logic [267:0] incoming;
   logic [267:0] head;
   logic [267:0] spare;
   logic         head_valid;
   logic         spare_valid;
+  logic         spare_next;
+  logic         ready;
   logic         head_pop;
+  logic         head_load;
   logic         take;
 
   assign incoming = {feature_tlast, feature_tuser[15:8], feature_tuser[2:0], feature_tdata};
-  assign feature_tready = enable & ~spare_valid & rst_n;
-  assign take = feature_tvalid & feature_tready;
+  assign feature_tready = ready & rst_n;
+  assign take = feature_tvalid & ready;
+  assign head_load = ~head_valid | head_pop;
+  assign spare_next = ~head_load & (spare_valid | take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (!head_valid || head_pop) begin
-      head_valid <= spare_valid | take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
+      ready <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= spare_valid | take;
+      end
+      spare_valid <= spare_next;
+      ready <= enable & ~spare_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || head_pop) begin
-      head <= spare_valid ? spare : incoming;
-    end
-    if (!spare_valid) begin
-      spare <= incoming;
-    end
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (~spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   logic [255:0] head_data;
@@ -122,19 +147,30 @@ module feature_ingress (
   logic        column_end;
   logic        pixel_end;
   logic        last_beat_of_row;
+  logic        last_pair;
+  logic        preload_end;
+  logic        tall_frame;
   logic [10:0] next_coarse_row;
   logic        next_coarse_exists;
 
   assign last_row = set_row_pairs[parity];
-  assign last_strip = strip == set_strips[parity];
   assign first_column = (strip == 6'd0) ? 5'd8 : 5'd0;
   assign last_column = last_strip ? 5'd23 : 5'd31;
   assign lateral = phase == PHASE_LATERAL;
-  assign column_end = column == last_column;
   assign pixel_end = &pixel;
   assign last_beat_of_row = (&group) & (lateral ? pixel_end : column_end);
   assign next_coarse_row = {1'b0, pair} + 11'd9;
-  assign next_coarse_exists = next_coarse_row <= {1'b0, last_row};
+
+  // Position compares are taken a cycle ahead. Each is read at least three
+  // beats after the counter or the frame settings behind it last changed.
+  always_ff @(posedge clk) begin
+    last_strip <= strip == set_strips[parity];
+    column_end <= column == last_column;
+    last_pair <= pair == last_row;
+    preload_end <= (coarse_row == 10'd7) | (coarse_row == last_row);
+    tall_frame <= last_row >= 10'd8;
+    next_coarse_exists <= next_coarse_row <= {1'b0, last_row};
+  end
 
   // order check
   logic mismatch;
@@ -154,7 +190,7 @@ module feature_ingress (
   assign fault = running & mismatch;
   assign hunt_drop = (mode == MODE_HUNT) & head_valid & ~head_user[0] & ~abort_pending;
   assign hold_drop = (mode == MODE_HOLD) & frame_drop;
-  assign frame_end = consume & lateral & last_beat_of_row & odd_row & (pair == last_row) & last_strip;
+  assign frame_end = consume & lateral & last_beat_of_row & odd_row & last_pair & last_strip;
 
   assign head_pop = consume | (fault & first_of_frame) | hunt_drop | hold_drop;
   assign error = fault;
@@ -244,9 +280,9 @@ module feature_ingress (
           end else if (phase == PHASE_COARSE) begin
             phase <= PHASE_LATERAL;
             odd_row <= 1'b0;
-          end else if (coarse_row == 10'd7 || coarse_row == last_row) begin
+          end else if (preload_end) begin
             pair <= '0;
-            if (last_row >= 10'd8) begin
+            if (tall_frame) begin
               phase <= PHASE_COARSE;
               coarse_row <= 10'd8;
               column <= first_column;
@@ -265,7 +301,7 @@ module feature_ingress (
           if (pixel_end) begin
             odd_row <= ~odd_row;
             if (odd_row) begin
-              if (pair == last_row) begin
+              if (last_pair) begin
                 phase <= PHASE_PRELOAD;
                 strip <= strip + 6'd1;
                 coarse_row <= '0;

@@ -1,6 +1,7 @@
 module feature_tile_dispatch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
@@ -16,10 +17,14 @@ module feature_tile_dispatch (
 );
 
   // quad 0 goes to the port at once, quads 1 to 3 wait here
-  logic [1:0]   remaining;
-  logic [191:0] rest;
+  logic [1:0]       remaining;
+  logic [2:0][63:0] rest;
+  logic [1:0]       next_quad;
+  logic             rest_clk;
+  logic             port_clk;
 
   assign free = remaining == 2'd0;
+  assign next_quad = 2'd3 - remaining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,17 +41,33 @@ module feature_tile_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_rest_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rest_clk)
+  );
+
+  always_ff @(posedge rest_clk) begin
+    rest <= beat_data[255:64];
+    tile_slot <= beat_slot;
+    tile_column <= beat_column;
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (beat_valid | (remaining != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (beat_valid) begin
       tile_data <= beat_data[63:0];
       tile_quad <= 2'd0;
-      tile_slot <= beat_slot;
-      tile_column <= beat_column;
-      rest <= beat_data[255:64];
-    end else if (remaining != 2'd0) begin
-      tile_data <= rest[63:0];
-      tile_quad <= tile_quad + 2'd1;
-      rest[127:0] <= rest[191:64];
+    end else begin
+      tile_data <= rest[next_quad];
+      tile_quad <= next_quad + 2'd1;
     end
   end
 

@@ -106,8 +106,23 @@ module fuse_unit (
   logic       capture_high;
   logic [1:0] capture_group;
 
-  assign lateral_read = busy & ~step[1];
-  assign lateral_word = {step[3:2], step[0]};
+  // the read controls have their own registers, taken from the next step, to
+  // keep the macro pins off the step counter that also steers the wide select
+  logic [3:0] step_next;
+  logic       busy_next;
+
+  assign step_next = begin_pixel ? 4'd0 : step + 4'd1;
+  assign busy_next = begin_pixel | (busy & ~finish);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      lateral_read <= 1'b0;
+      lateral_word <= '0;
+    end else begin
+      lateral_read <= busy_next & ~step_next[1];
+      lateral_word <= {step_next[3:2], step_next[0]};
+    end
+  end
   assign capture_low = busy & (step[1:0] == 2'd1);
   assign capture_high = busy & (step[1:0] == 2'd2);
   assign capture_group = step[3:2];
@@ -128,22 +143,38 @@ module fuse_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_low) begin
-      lateral_low <= lateral_data;
-    end
-    if (capture_high) begin
-      lateral_high <= lateral_data;
-      aligned <= result_head[capture_group];
-      scale <= set_scale[parity];
-      shift <= set_shift[parity];
-      zero_point <= set_zero_point[parity];
-      beat_number <= set_number[parity];
-      beat_frame_start <= (capture_group == 2'd0) & (strip == 6'd0) & (row == 11'd0) & (column == 5'd0);
-      beat_strip_start <= (capture_group == 2'd0) & (row == 11'd0) & (column == 5'd0);
-      beat_last <= (capture_group == 2'd3) & (&column);
-      beat_pixel_end <= capture_group == 2'd3;
-    end
+  logic low_clk;
+  logic high_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (capture_low),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (capture_high),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    lateral_low <= lateral_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    lateral_high <= lateral_data;
+    aligned <= result_head[capture_group];
+    scale <= set_scale[parity];
+    shift <= set_shift[parity];
+    zero_point <= set_zero_point[parity];
+    beat_number <= set_number[parity];
+    beat_frame_start <= (capture_group == 2'd0) & (strip == 6'd0) & (row == 11'd0) & (column == 5'd0);
+    beat_strip_start <= (capture_group == 2'd0) & (row == 11'd0) & (column == 5'd0);
+    beat_last <= (capture_group == 2'd3) & (&column);
+    beat_pixel_end <= capture_group == 2'd3;
   end
 
   assign beat_valid = requant_valid;

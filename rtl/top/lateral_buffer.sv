@@ -1,6 +1,7 @@
 module lateral_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
 
   input  logic [1:0]   write_group,
@@ -57,11 +58,18 @@ module lateral_buffer (
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (!high_pending) begin
-      high_word <= write_data[255:128];
-      high_group <= write_group;
-    end
+  logic high_clk;
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (~high_pending),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    high_word <= write_data[255:128];
+    high_group <= write_group;
   end
 
   // pixel pointers

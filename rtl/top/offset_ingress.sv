@@ -1,6 +1,7 @@
 module offset_ingress (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [255:0]    offset_tdata,
   input  logic            offset_tvalid,
@@ -37,37 +38,61 @@ module offset_ingress (
   } mode_t;
 
   // input skid buffer, keeping only the user bits that are checked
+  // tready comes from its own register to keep the port path short
   logic [267:0] incoming;
   logic [267:0] head;
   logic [267:0] spare;
   logic         head_valid;
   logic         spare_valid;
+  logic         spare_next;
+  logic         ready;
   logic         head_pop;
+  logic         head_load;
   logic         take;
 
   assign incoming = {offset_tlast, offset_tuser[15:8], offset_tuser[2:0], offset_tdata};
-  assign offset_tready = enable & ~spare_valid & rst_n;
-  assign take = offset_tvalid & offset_tready;
+  assign offset_tready = ready & rst_n;
+  assign take = offset_tvalid & ready;
+  assign head_load = ~head_valid | head_pop;
+  assign spare_next = ~head_load & (spare_valid | take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (!head_valid || head_pop) begin
-      head_valid <= spare_valid | take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
+      ready <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= spare_valid | take;
+      end
+      spare_valid <= spare_next;
+      ready <= enable & ~spare_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || head_pop) begin
-      head <= spare_valid ? spare : incoming;
-    end
-    if (!spare_valid) begin
-      spare <= incoming;
-    end
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (~spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   logic [255:0] head_data;
@@ -94,10 +119,14 @@ module offset_ingress (
   logic       last_beat_of_row;
   logic [1:0] group;
 
-  assign row_end = row == {set_row_pairs[parity], 1'b1};
-  assign strip_end = strip == set_strips[parity];
-  assign last_beat_of_row = (&beat) & (&column);
   assign group = beat[2:1];
+
+  // Ends of row and strip are compared a cycle ahead. They are read only at the
+  // last beat of a strip row, long after the row or the frame settings changed.
+  always_ff @(posedge clk) begin
+    row_end <= row == {set_row_pairs[parity], 1'b1};
+    strip_end <= strip == set_strips[parity];
+  end
 
   // order check
   logic mismatch;
@@ -166,6 +195,7 @@ module offset_ingress (
       strip <= '0;
       first_of_frame <= 1'b0;
       first_of_strip <= 1'b0;
+      last_beat_of_row <= 1'b0;
     end else if (frame_accept) begin
       parity <= next_parity;
       beat <= '0;
@@ -174,9 +204,11 @@ module offset_ingress (
       strip <= '0;
       first_of_frame <= 1'b1;
       first_of_strip <= 1'b1;
+      last_beat_of_row <= 1'b0;
     end else if (consume) begin
       first_of_frame <= 1'b0;
       first_of_strip <= 1'b0;
+      last_beat_of_row <= (beat == 3'd6) & (&column);
       beat <= beat + 3'd1;
       if (&beat) begin
         column <= column + 5'd1;

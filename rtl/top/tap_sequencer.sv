@@ -115,17 +115,24 @@ module tap_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      tap_y <= row;
-      tap_x <= {strip, column};
-      tap_dy <= select_dy;
-      tap_dx <= select_dx;
-      tap_weight <= select_weight;
-      tap_index <= next_tap;
-      tap_last_row <= set_row_pairs[parity];
-      tap_last_column <= {set_strips[parity], 4'hf};
-    end
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    tap_y <= row;
+    tap_x <= {strip, column};
+    tap_dy <= select_dy;
+    tap_dx <= select_dx;
+    tap_weight <= select_weight;
+    tap_index <= next_tap;
+    tap_last_row <= set_row_pairs[parity];
+    tap_last_column <= {set_strips[parity], 4'hf};
   end
 
   // window readiness for the pair, invalid in the cycle the pair changes
