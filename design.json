@@ -89,7 +89,8 @@
       "+test=resets",
       "+test=ring",
       "+test=pixel18",
-      "+test=edges"
+      "+test=edges",
+      "+test=datapath"
     ]
   },
   "spec": "doc/specification.rst",

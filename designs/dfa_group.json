@@ -69,7 +69,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_group_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=datapath"
     ]
   },
   "spec": "doc/specification.rst",

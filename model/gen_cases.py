@@ -41,7 +41,7 @@ class Case:
         return [(tlast << 20) | ((user & 0xF) << 16) | self.word(data) for data, user, tlast in beats]
 
     def add(self, frame, offset_beats=None, feature_beats=None, fused_pixels=None,
-            stretch=(0, 0)):
+            stretch=(0, 0), mark=0):
         """Adds a template and returns its index and expected pixels."""
         pixels, status = model.process_frame(frame)
         if offset_beats is None:
@@ -60,6 +60,7 @@ class Case:
             "status": status,
             "pixels": len(pixels),
             "stretch": stretch,
+            "mark": mark,
         }
         self.offset += self.entries(offset_beats)
         self.feature += self.entries(feature_beats)
@@ -88,7 +89,7 @@ class Case:
             s = t["settings"]
             words += [t["offset_base"], t["offset_count"], t["feature_base"], t["feature_count"],
                       t["fused_base"], t["fused_count"], s.strips, s.row_pairs, s.scale, s.shift,
-                      s.zero_point & 0xFF, t["status"], t["pixels"], t["stretch"][0], t["stretch"][1], 0]
+                      s.zero_point & 0xFF, t["status"], t["pixels"], t["stretch"][0], t["stretch"][1], t["mark"]]
         return words
 
     def write(self, ring=None):
@@ -316,7 +317,7 @@ def case_order():
     bad = lateral_rows[2 * 128 + 9 * 4 + 2]
     data, user, last = beats[bad]
     beats[bad] = (data, user & ~model.USER_LATERAL, last)
-    case.add(frame_b, feature_beats=beats, fused_pixels=2 * 32 + 10)
+    case.add(frame_b, feature_beats=beats, fused_pixels=2 * 32 + 10, mark=bad)
 
     # halves of frame a, cut off by a restart of the same frame
     offset_count = case.templates[full_a]["offset_count"]
@@ -370,6 +371,182 @@ def case_edges():
     settings = output_settings(rng, 0, 1)
     case.add(make_frame(settings, pools, lambda y, x, g: inside_record(rng, settings, y, x)
                         + random_halfwords(rng, 5)))
+    return case
+
+
+# datapath: every aligned bit visible at the output
+
+def identity_settings(strips, row_pairs, shift, zero_point):
+    """Settings under which the requantizer passes aligned + lateral + zero point unchanged."""
+    return Settings(strips, row_pairs, 1 << shift, shift, zero_point)
+
+
+def transparent_lateral(frame, rng, spread=100):
+    """Lateral features that cancel the aligned value, so that the INT8 output shows it exactly.
+
+    The output is then clamp(aligned + lateral + zero point), which stays near 0,
+    and an error in any aligned bit changes the output.
+    """
+    settings = frame.settings
+    for y, x in model.pixel_order(settings):
+        for group in range(4):
+            dy, dx, weights, _ = model.decode_group(frame.offsets[(y, x)][group])
+            aligned, _ = model.align_group(settings, frame.coarse, group, y, x, dy, dx, weights)
+            frame.lateral[y][x][group] = [model.clamp(-value - settings.zero_point + rng.randint(-spread, spread),
+                                                      -32768, 32767) for value in aligned]
+
+
+def exact_offset(value):
+    """The BF16 halfword of an offset in 1/64 pixels, or None if BF16 cannot hold it exactly."""
+    halfword = bf16_of_fixed(value, 6)
+    return halfword if model.bf16_to_fixed(halfword, 6) == (value, 0) else None
+
+
+def placed_tap(rng, settings, y, x, tap, fy, fx, rows=None, columns=None):
+    """Offsets of one tap whose corners are all inside the frame and the window, with the given fractions."""
+    ky = tap // 3 - 1
+    kx = tap % 3 - 1
+    pair = y >> 1
+    strip = x >> 5
+    if rows is None:
+        rows = range(max(0, pair - 7), min(settings.rows - 1, pair + 7))
+    if columns is None:
+        columns = range(max(0, 16 * strip - 8), min(settings.cols - 1, 16 * strip + 23))
+    choices = []
+    for r0 in rows:
+        hy = exact_offset(128 * r0 + fy + 32 - 64 * (y + ky))
+        if hy is None:
+            continue
+        for c0 in columns:
+            hx = exact_offset(128 * c0 + fx + 32 - 64 * (x + kx))
+            if hx is not None:
+                choices.append((hy, hx))
+    return rng.choice(choices)
+
+
+PATTERN_FRACTIONS = [(64, 0), (0, 64), (64, 64), (0, 0), (127, 127), (1, 1), (127, 0), (0, 127), (63, 65),
+                     (96, 32), (32, 96)]
+
+HIGH = float_to_bf16(20.0)
+LOW = float_to_bf16(-20.0)
+
+
+def one_hot_logits(tap):
+    return [HIGH if i == tap else LOW for i in range(9)]
+
+
+def pattern_record(rng, settings, y, x, logits, fractions=None, rows=None, columns=None):
+    halfwords = []
+    for tap in range(9):
+        fy, fx = fractions if fractions is not None else rng.choice(PATTERN_FRACTIONS)
+        halfwords += placed_tap(rng, settings, y, x, tap, fy, fx, rows, columns)
+    return halfwords + logits + random_halfwords(rng, 5)
+
+
+def pattern_vector(rng):
+    style = rng.randrange(8)
+    if style == 0:
+        start = rng.randrange(16)
+        return [signed16(1 << ((start + j) % 16)) for j in range(16)]
+    if style == 1:
+        return [signed16(rng.choice([0x5555, 0xAAAA, 0x3333, 0xCCCC, 0x0F0F, 0xF0F0])) for _ in range(16)]
+    if style == 2:
+        return [rng.choice([32767, -32768, -1, 1, 0]) for _ in range(16)]
+    if style == 3:
+        start = rng.randrange(16)
+        return [signed16(~(1 << ((start + j) % 16))) for j in range(16)]
+    return [rng.randint(-32768, 32767) for _ in range(16)]
+
+
+def signed16(value):
+    return model.signed(value, 16)
+
+
+def datapath_frame(rng, settings, record, fill=None):
+    coarse = [[[pattern_vector(rng) for _ in range(4)] for _ in range(settings.cols)]
+              for _ in range(settings.rows)]
+    if fill is not None:
+        fill(coarse)
+    lateral = [[[[0] * 16 for _ in range(4)] for _ in range(settings.width)] for _ in range(settings.height)]
+    offsets = {}
+    for y, x in model.pixel_order(settings):
+        offsets[(y, x)] = [record(y, x, group) for group in range(4)]
+    frame = model.Frame(settings, offsets, coarse, lateral)
+    transparent_lateral(frame, rng)
+    return frame
+
+
+def case_datapath():
+    rng = random.Random(1111)
+    case = Case("datapath")
+
+    # five strips, so that tap columns reach bit 7; every corner inside, so STATUS stays 0
+    settings = identity_settings(4, 1, 7, -17)
+    saturating = {64 + 5: 32767, 64 + 21: 32767, 96 + 6: -32768, 96 + 25: -32768}
+
+    def fill(coarse):
+        for row in range(settings.rows):
+            for column in range(40, 48):
+                coarse[row][column] = [[32767] * 16 for _ in range(4)]
+            for column in range(60, 68):
+                coarse[row][column] = [[-32768] * 16 for _ in range(4)]
+
+    def record(y, x, group):
+        if x in saturating:
+            # equal weights and centred fractions give corner weights that sum above 1.0
+            columns = range(40, 47) if saturating[x] > 0 else range(60, 67)
+            return pattern_record(rng, settings, y, x, [float_to_bf16(1.0)] * 9, (64, 64), columns=columns)
+        style = rng.random()
+        if style < 0.35:
+            return pattern_record(rng, settings, y, x, one_hot_logits(rng.randrange(9)))
+        if style < 0.5:
+            return pattern_record(rng, settings, y, x, [float_to_bf16(rng.uniform(-2, 2))] * 9)
+        if style < 0.6:
+            logits = [LOW] * 9
+            for tap in rng.sample(range(9), 2):
+                logits[tap] = HIGH
+            return pattern_record(rng, settings, y, x, logits)
+        return inside_record(rng, settings, y, x) + random_halfwords(rng, 5)
+
+    frame = datapath_frame(rng, settings, record, fill)
+    index, pixels = case.add(frame)
+    assert case.templates[index]["status"] == 0
+    for y, x in model.pixel_order(settings):
+        if x in saturating:
+            for group in range(4):
+                dy, dx, weights, _ = model.decode_group(frame.offsets[(y, x)][group])
+                aligned, _ = model.align_group(settings, frame.coarse, group, y, x, dy, dx, weights)
+                assert aligned == [saturating[x]] * 16, (y, x, aligned[:2])
+
+    # one corner in the frame but outside the window, on the last tap of a few pixels
+    settings = identity_settings(1, 1, 0, 9)
+    lonely = {(1, 13): 2560, (2, 40): -2048, (3, 20): 1920}
+
+    def record(y, x, group):
+        halfwords = inside_record(rng, settings, y, x) + random_halfwords(rng, 5)
+        if (y, x) in lonely:
+            halfwords[17] = exact_offset(lonely[(y, x)])
+        return halfwords
+
+    index, _ = case.add(datapath_frame(rng, settings, record))
+    assert case.templates[index]["status"] == model.STATUS_OUTSIDE_WINDOW
+
+    # one corner outside the frame, on the last taps of a few pixels
+    settings = identity_settings(0, 1, 15, -3)
+    lonely = {(2, 17): (16, -256), (3, 20): (15, 1024), (1, 6): (17, -512)}
+
+    def record(y, x, group):
+        halfwords = inside_record(rng, settings, y, x) + random_halfwords(rng, 5)
+        if (y, x) in lonely:
+            position, value = lonely[(y, x)]
+            halfwords[position] = exact_offset(value)
+        return halfwords
+
+    index, _ = case.add(datapath_frame(rng, settings, record))
+    assert case.templates[index]["status"] == model.STATUS_OUTSIDE_FRAME
+
+    # seventeen strips of one row pair, so that tap columns reach bit 9
+    case.add(make_frame(output_settings(rng, 16, 0), Pools(rng)))
     return case
 
 
@@ -534,7 +711,7 @@ def ring_script():
 
 def main():
     cases = [case_workload(), case_stalls(), case_bf16(), case_window(), case_order(),
-             case_settings(), case_resets(), case_pixel18(), case_edges()]
+             case_settings(), case_resets(), case_pixel18(), case_edges(), case_datapath()]
     for case in cases:
         case.write()
     folder = os.path.join(ROOT, "ring")

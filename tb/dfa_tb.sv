@@ -3,7 +3,7 @@ module dfa_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int WORDS = 8192;
+  localparam int WORDS = 16384;
   localparam int ENTRIES = 32768;
   localparam int FUSED_ENTRIES = 16384;
   localparam int TEMPLATES = 16;
@@ -253,6 +253,7 @@ module dfa_tb;
   logic [7:0]  instance_number [INSTANCES];
   bit          instance_may_abort [INSTANCES];
   bit          instance_cut [INSTANCES];
+  int          instance_end [INSTANCES];
   bit          instance_started [INSTANCES];
   bit          instance_done [INSTANCES];
   int          instance_beats [INSTANCES];
@@ -354,6 +355,8 @@ module dfa_tb;
   int   feature_position = 0;
   int   feature_count = 0;
   int   feature_base = 0;
+  int   feature_stop_instance = -1;
+  int   feature_stop_position = 0;
 
   always @(posedge core_clk) begin
     logic [23:0] entry;
@@ -375,7 +378,8 @@ module dfa_tb;
         instance_started[feature_job.instance_id] = 1'b1;
       end
     end
-    if (feature_busy && !feature_presenting) begin
+    if (feature_busy && !feature_presenting
+        && !(int'(feature_job.instance_id) == feature_stop_instance && feature_position == feature_stop_position)) begin
       random_feature = xorshift(random_feature);
       if (int'(random_feature[31:24]) % 100 >= feature_gap_percent) begin
         entry = feature_entries[feature_base + feature_position];
@@ -445,6 +449,10 @@ module dfa_tb;
           fail($sformatf("aborted frame %0d ends inside a pixel, after %0d beats", instance_number[check_current],
                          check_beat));
         end
+        if (instance_end[check_current] >= 0 && check_beat != instance_end[check_current]) begin
+          fail($sformatf("aborted frame %0d ends after %0d beats, not at the end of the pixel presented (%0d)",
+                         instance_number[check_current], check_beat, instance_end[check_current]));
+        end
         finish_instance(check_current);
         check_current = check_current + 1;
         check_beat = 0;
@@ -469,6 +477,11 @@ module dfa_tb;
     if (check_beat >= count) begin
       fail($sformatf("frame %0d sends beat %0d beyond the %0d expected", instance_number[check_current], check_beat,
                      count));
+      return;
+    end
+    if (instance_end[check_current] >= 0 && check_beat >= instance_end[check_current]) begin
+      fail($sformatf("aborted frame %0d sends beat %0d after the pixel that it was presenting (%0d beats)",
+                     instance_number[check_current], check_beat, instance_end[check_current]));
       return;
     end
     expected = fused_entries[field(template_index, 4) + check_beat];
@@ -574,6 +587,32 @@ module dfa_tb;
       core_low_edges = 0;
     end
   end
+
+  // the handshakes are also looked at half a cycle after each edge, which falls before the next edge once the
+  // pin is low; after release the inputs stay closed until the ring domain has had a clock edge to answer the
+  // core's settings request, unless a commit had already raised one
+  bit core_closed = 1'b0;
+  int core_reset_count = 0;
+  bit commit_open = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (checking && core_closed && (offset_tready || feature_tready || (!core_rst_n && fused_tvalid))) begin
+      fail($sformatf("core reset %s: offset_tready %b feature_tready %b fused_tvalid %b",
+                     core_rst_n ? "released, settings not yet copied" : "pin low", offset_tready, feature_tready,
+                     fused_tvalid));
+    end
+  end
+
+  task automatic open_after_ring_edge(input int count);
+    if (commit_open) begin
+      core_closed = 1'b0;
+      return;
+    end
+    @(posedge ring_clk);
+    if (core_reset_count == count && core_rst_n) begin
+      core_closed = 1'b0;
+    end
+  endtask
 
   // link: out equals in two cycles later, through every reset
   int           link_mode = LINK_RANDOM;
@@ -797,6 +836,9 @@ module dfa_tb;
     logic [87:0] request;
     logic [87:0] reply;
     request = ring_frame(NODE, OP_WRITE, address, data);
+    if (address == REG_COMMIT && data[1:0] != 2'b00) begin
+      commit_open = 1'b1;
+    end
     ring_transfer(request, mark_last, reply);
     if (reply != request) begin
       fail($sformatf("ring write %h came back as %h", request, reply));
@@ -840,6 +882,7 @@ module dfa_tb;
         fail($sformatf("COMMIT reads %h", value));
       end
     end
+    commit_open = 1'b0;
   endtask
 
   task automatic program_settings(input int template_index, input logic [1:0] commit);
@@ -882,6 +925,7 @@ module dfa_tb;
     instance_number[index] = number;
     instance_may_abort[index] = may_abort;
     instance_cut[index] = 1'b0;
+    instance_end[index] = -1;
     instance_started[index] = 1'b0;
     instance_done[index] = 1'b0;
     instance_beats[index] = 0;
@@ -921,6 +965,8 @@ module dfa_tb;
     low_cycles = 0;
     core_rst_n = 1'b0;
     reset_fell = 1'b1;
+    core_closed = 1'b1;
+    core_reset_count = core_reset_count + 1;
     for (int i = 0; i < instance_count; i++) begin
       if (instance_started[i] && !instance_done[i]) begin
         instance_may_abort[i] = 1'b1;
@@ -932,6 +978,9 @@ module dfa_tb;
     repeat (cycles) @(posedge core_clk);
     #(core_period_ns * 0.3);
     core_rst_n = 1'b1;
+    fork
+      open_after_ring_edge(core_reset_count);
+    join_none
   endtask
 
   // the pin falls 0.3 of a cycle after an edge and rises as long after the last edge, so it is low exactly
@@ -1059,6 +1108,7 @@ module dfa_tb;
 
   task automatic test_order();
     int index;
+    int aborted;
     load_case("order");
     ready_mode = READY_RANDOM;
     ready_percent = 80;
@@ -1105,6 +1155,31 @@ module dfa_tb;
     index = start_frame(0, 8'd139, 1'b0);
     wait_done(index);
     check_status(8'h00, 8'h03, "after frames of different numbers");
+
+    // an order error while the fused stream is held: once released, the stream completes the pixel that it
+    // presents and sends nothing more of the frame
+    aborted = start_frame(3, 8'd140, 1'b1);
+    index = start_frame(1, 8'd141, 1'b0);
+    feature_stop_instance = aborted;
+    feature_stop_position = field(3, 15);
+    wait (check_current > aborted || (check_current == aborted && check_beat >= 4 * 50));
+    ready_mode = READY_HOLD;
+    repeat (300) @(posedge core_clk);
+    feature_stop_instance = -1;
+    repeat (600) @(posedge core_clk);
+    if (check_current != aborted) begin
+      fail($sformatf("bench: frame %0d ended before its order error was held", 140));
+    end
+    instance_end[aborted] = fused_tvalid ? 4 * (check_beat / 4 + 1) : 4 * ((check_beat + 3) / 4);
+    $display("order error with the fused stream held at beat %0d (TVALID %b), frame must end after %0d beats",
+             check_beat, fused_tvalid, instance_end[aborted]);
+    ready_mode = READY_RANDOM;
+    wait_done(index);
+    if (instance_beats[aborted] != instance_end[aborted]) begin
+      fail($sformatf("held frame %0d ended after %0d beats, expected %0d", 140, instance_beats[aborted],
+                     instance_end[aborted]));
+    end
+    check_status(8'h02, 8'h03, "after an order error with the fused stream held");
   endtask
 
   task automatic test_settings();
@@ -1419,6 +1494,19 @@ module dfa_tb;
     end
   endtask
 
+  task automatic test_datapath();
+    int index;
+    load_case("datapath");
+    for (int t = 0; t < 4; t++) begin
+      ready_mode = t == 1 || t == 2 ? READY_ALWAYS : READY_RANDOM;
+      ready_percent = 85;
+      program_settings(t, 2'b11);
+      index = start_frame(t, 8'(70 + t), 1'b0);
+      wait_done(index);
+      check_status(8'(field(t, 11)), 8'hFF, $sformatf("after frame %0d", 70 + t));
+    end
+  endtask
+
   // sequence
   initial begin
     logic [31:0] value;
@@ -1441,12 +1529,16 @@ module dfa_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checking = 1'b1;
+    core_closed = 1'b1;
     repeat (6) @(posedge ring_clk);
     #3;
     ring_rst_n = 1'b1;
     @(posedge core_clk);
     #(core_period_ns * 0.3);
     core_rst_n = 1'b1;
+    fork
+      open_after_ring_edge(core_reset_count);
+    join_none
     repeat (4) @(posedge ring_clk);
 
     ring_read(REG_ID, value);
@@ -1465,6 +1557,7 @@ module dfa_tb;
       "ring": test_ring();
       "pixel18": test_pixel18();
       "edges": test_edges();
+      "datapath": test_datapath();
       default: fail({"unknown test ", test_name});
     endcase
 
