@@ -34,6 +34,7 @@
     "top": "dfa_tb",
     "files": [
       "rtl/top/arith_compress.sv",
+      "rtl/top/arith_prefix_adder.sv",
       "rtl/top/bf16_to_fixed.sv",
       "rtl/top/control_ring.sv",
       "rtl/top/dfa_core.sv",
@@ -49,6 +50,7 @@
       "rtl/top/offset_buffer.sv",
       "rtl/top/offset_ingress.sv",
       "rtl/top/pixel_convert.sv",
+      "rtl/top/port_reset_sync.sv",
       "rtl/top/result_buffer.sv",
       "rtl/top/ring_crc32.sv",
       "rtl/top/ring_node.sv",

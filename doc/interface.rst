@@ -333,7 +333,11 @@ Streams
 -------
 
 A transfer takes place in a core_clk cycle in which TVALID and TREADY are
-both high. TUSER is 16 bits on every stream.
+both high. TUSER is 16 bits on every stream. While TVALID is low, TDATA,
+TUSER and TLAST carry no defined value and must be ignored. The same holds
+for ring_out_data and ring_out_start while ring_out_valid is low, and at the
+partition interface for aligned_data and aligned_status while aligned_valid
+is low.
 
 .. list-table::
    :header-rows: 1
@@ -668,8 +672,8 @@ Resets
 Each reset is asynchronous at the pin and released through two synchronizer
 stages. The minimum low time is 8 core_clk cycles for ``core_rst_n`` and 4
 ring_clk cycles for ``ring_rst_n``, with both clocks running. A reset holds
-the ready and valid outputs of the streams in its domain low from the cycle
-after the pin falls until it is released.
+the ready and valid outputs of the streams in its domain low from the moment
+the pin falls until it is released.
 
 .. list-table::
    :header-rows: 1

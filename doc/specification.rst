@@ -448,9 +448,9 @@ Partition interface
        all four beats
 
 Taps of a pixel come in index order, and pixels in issue order. A partition
-returns pixels in the order it received them. The top issues a pixel only
-while its result buffer has room for every pixel in flight, so the result
-port has no ready. The tile port has no ready either, because a coarse write
+returns pixels in the order it received them. The top issues the last tap
+of a pixel only while its result buffer has room for that pixel's result,
+so the result port has no ready. The tile port has no ready either, because a coarse write
 always wins its bank cycle. A tap moves when tap_valid and tap_ready are
 high in the same cycle. tap_ready is registered and falls while two FIFO
 entries are still free, which covers the tap held in the input register.
@@ -927,12 +927,19 @@ Cell counts
 The top count excludes the four partitions, which are hardened separately.
 At the estimates the unit holds about 126,000 cells. The counts come from
 the flow's synthesis (RVT at SS, ABC mapped for speed) with
-CHANNELS_PER_LANE at 4. The planned sizes are corrected to these counts,
-so the unit holds about 254,000 cells. The partition lies within its
-ceiling. The top lies above its ceiling, and the size check allows at most
-1.5 times the ceiling, so the top's size is an open item. Most of the top's
-cells are registers: the four pixel converters, the result and egress
-buffers and the link stages hold about 22,000 flip-flops.
+CHANNELS_PER_LANE at 4, and the planned sizes are corrected to them, so the
+unit holds about 203,000 cells. The first synthesis counts stand beside the
+current ones. The partition lies within its ceiling. The top lies above its
+ceiling, and the size check allows at most 1.5 times the ceiling, so the
+top's size is an open item. Most of the top's cells are arithmetic and
+storage of the plan: the four pixel converters (a weight multiplier, a
+scale multiplier, a divider and a maximum tree each, about 6,000 cells a
+group), the four requantizer lanes (about 8,000), the result buffers (about
+4,700) and the link stages.
+
+The count of one netlist moves by about 250 cells from one synthesis run
+to the next, with nearly identical RTL, because ABC's mapping is not
+stable against small changes.
 
 .. list-table::
    :header-rows: 1
@@ -940,15 +947,27 @@ buffers and the link stages hold about 22,000 flip-flops.
    * - level
      - estimate
      - first synthesis count
+     - current count
      - ceiling
    * - dfa_group
      - 27,000
      - 44,644 (4,281 flip-flops)
+     - 35,588 (3,999 flip-flops)
      - 54,000
    * - dfa_top
      - 18,000
      - 75,656 (22,082 flip-flops)
+     - 60,717 (15,714 flip-flops)
      - 36,000
+
+The partition's count fell when its carry-save trees were flattened into the
+lanes, which let synthesis remove 282 constant flip-flops and about 7,100
+tie cells. The top's fell when duplicate storage was removed: the offsets
+are read again from the offset SRAM for the taps instead of being copied,
+the result buffers are three pixels deep, the fuse unit loads four channels
+a cycle, and the link's second stage and the port registers hold the
+complement of their data, so no inverter stands between a flop with an
+inverting output and its pin.
 
 Floorplan and clocking
 ----------------------

@@ -1,6 +1,7 @@
 module dfa_core (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic [255:0]     offset_tdata,
@@ -53,7 +54,7 @@ module dfa_core (
   input  logic [3:0][1:0]  aligned_status
 );
 
-  localparam int RESULT_DEPTH = 4;
+  localparam int RESULT_DEPTH = 3;
   localparam int COUNT_BITS = $clog2(RESULT_DEPTH + 1);
 
   // frame control
@@ -128,6 +129,7 @@ module dfa_core (
   offset_ingress u_offset_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .offset_tdata  (offset_tdata),
     .offset_tvalid (offset_tvalid),
@@ -172,6 +174,7 @@ module dfa_core (
   feature_ingress u_feature_ingress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .feature_tdata  (feature_tdata),
     .feature_tvalid (feature_tvalid),
@@ -250,7 +253,6 @@ module dfa_core (
   lateral_buffer u_lateral_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .flush         (flush),
     .write_group   (lateral_write_group),
     .write_ready   (lateral_write_ready),
@@ -265,6 +267,7 @@ module dfa_core (
 
   // group paths
   logic                       result_pop;
+  logic                       fuse_pop_pending;
   logic [3:0]                 result_ready;
   logic [3:0][255:0]          result_head;
   logic [3:0]                 sequencer_drained;
@@ -272,30 +275,37 @@ module dfa_core (
   logic [3:0][1:0]            window_status_seen;
 
   for (genvar g = 0; g < 4; g++) begin : gen_group
-    logic                  convert_in_valid;
-    logic                  convert_in_ready;
-    logic [511:0]          convert_in_data;
+    logic                  logit_ready;
+    logic                  logit_valid;
+    logic [255:0]          logit_data;
+    logic                  offset_release;
+    logic                  offset_valid;
+    logic [255:0]          offset_low;
+    logic [31:0]           offset_last;
     logic                  convert_valid;
     logic                  convert_ready;
-    logic [8:0][15:0]      convert_dy;
-    logic [8:0][15:0]      convert_dx;
     logic [8:0][16:0]      convert_weight;
     logic [3:0]            convert_status;
+    logic [3:0]            convert_taken;
     logic [COUNT_BITS-1:0] result_count;
 
     offset_buffer u_offset_buffer (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .flush         (flush),
-      .write_valid   (offset_write_valid[g]),
-      .write_half    (offset_write_half),
-      .write_data    (offset_write_data),
-      .write_space   (offset_write_space[g]),
-      .read_busy     (offset_read_busy[g]),
-      .convert_valid (convert_in_valid),
-      .convert_ready (convert_in_ready),
-      .convert_data  (convert_in_data)
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .flush          (flush),
+      .write_valid    (offset_write_valid[g]),
+      .write_half     (offset_write_half),
+      .write_data     (offset_write_data),
+      .write_space    (offset_write_space[g]),
+      .read_busy      (offset_read_busy[g]),
+      .logit_ready    (logit_ready),
+      .logit_valid    (logit_valid),
+      .logit_data     (logit_data),
+      .offset_release (offset_release),
+      .offset_valid   (offset_valid),
+      .offset_low     (offset_low),
+      .offset_last    (offset_last)
     );
 
     pixel_convert u_pixel_convert (
@@ -303,18 +313,15 @@ module dfa_core (
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .flush      (flush),
-      .in_valid   (convert_in_valid),
-      .in_ready   (convert_in_ready),
-      .in_data    (convert_in_data),
+      .in_valid   (logit_valid),
+      .in_ready   (logit_ready),
+      .in_data    (logit_data),
       .out_valid  (convert_valid),
       .out_ready  (convert_ready),
-      .out_dy     (convert_dy),
-      .out_dx     (convert_dx),
+      .taken      (convert_taken),
       .out_weight (convert_weight),
       .out_status (convert_status)
     );
-
-    assign convert_status_seen[g] = (convert_valid & convert_ready) ? convert_status : 4'd0;
 
     tap_sequencer #(
       .RESULT_DEPTH (RESULT_DEPTH)
@@ -330,9 +337,13 @@ module dfa_core (
       .set_row_pairs   (set_row_pairs),
       .convert_valid   (convert_valid),
       .convert_ready   (convert_ready),
-      .convert_dy      (convert_dy),
-      .convert_dx      (convert_dx),
       .convert_weight  (convert_weight),
+      .convert_status  (convert_status),
+      .taken           (convert_taken),
+      .offset_valid    (offset_valid),
+      .offset_release  (offset_release),
+      .offset_low      (offset_low),
+      .offset_last     (offset_last),
       .check_strip     (check_strip),
       .check_parity    (check_parity),
       .check_rows      (check_rows),
@@ -340,6 +351,7 @@ module dfa_core (
       .result_pop      (result_pop),
       .result_count    (result_count),
       .drained         (sequencer_drained[g]),
+      .status_events   (convert_status_seen[g]),
       .tap_valid       (tap_valid[g]),
       .tap_ready       (tap_ready[g]),
       .tap_y           (tap_y[g]),
@@ -384,7 +396,8 @@ module dfa_core (
       .status_events  (window_status_seen[g])
     );
 
-    assign result_ready[g] = result_count != '0;
+    // a pixel that has finished in the fuse unit counts until its pop
+    assign result_ready[g] = (result_count > COUNT_BITS'(1)) | ((result_count == COUNT_BITS'(1)) & ~fuse_pop_pending);
   end
 
   assign convert_events = convert_status_seen[0] | convert_status_seen[1] |
@@ -442,12 +455,14 @@ module dfa_core (
     .free_strip_number (free_strip_number),
     .frame_done       (frame_done),
     .idle             (fuse_idle),
+    .pop_pending      (fuse_pop_pending),
     .parity           (fuse_parity)
   );
 
   fused_egress u_fused_egress (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .flush            (flush),
     .frame_done       (frame_done),

@@ -51,6 +51,19 @@ module dfa_top (
     .sync_rst_n  (core_rst_sync_n)
   );
 
+  // The stream handshake outputs are forced low by a core reset synchronizer of
+  // their own. It falls with the pin like the main one, and its few loads keep
+  // the path to the ports short, where the main reset net is a buffer tree over
+  // every core register. The two may release one cycle apart, which cannot
+  // matter because no handshake output rises that soon.
+  logic stream_rst_sync_n;
+
+  port_reset_sync u_stream_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (stream_rst_sync_n)
+  );
+
   reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
@@ -163,6 +176,7 @@ module dfa_top (
   dfa_core u_core (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .port_rst_n          (stream_rst_sync_n),
     .scan_en             (scan_en),
     .offset_tdata        (offset_tdata),
     .offset_tvalid       (offset_tvalid),

@@ -1,6 +1,7 @@
 module feature_ingress (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
 
   input  logic [255:0]    feature_tdata,
@@ -69,7 +70,7 @@ module feature_ingress (
   logic         take;
 
   assign incoming = {feature_tlast, feature_tuser[15:8], feature_tuser[2:0], feature_tdata};
-  assign feature_tready = ready & rst_n;
+  assign feature_tready = ready & port_rst_n;
   assign take = feature_tvalid & ready;
   assign head_load = ~head_valid | head_pop;
   assign spare_next = ~head_load & (spare_valid | take);
@@ -339,7 +340,8 @@ module feature_ingress (
   assign row_strip = strip;
   assign row_parity = parity;
 
-  assign lateral_valid = consume & lateral;
+  // a lateral beat is offered until the buffer has written both of its words
+  assign lateral_valid = running & ~mismatch & lateral;
   assign lateral_group = group;
   assign lateral_data = head_data;
 

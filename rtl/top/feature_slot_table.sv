@@ -33,8 +33,10 @@ module feature_slot_table #(
     SLOT_LOADED
   } slot_t;
 
+  // a slot holds only rows r with r mod 16 equal to its index, so the tag keeps
+  // the upper row bits
   slot_t [15:0]      state;
-  logic [15:0][9:0]  tag_row;
+  logic [15:0][5:0]  tag_row;
   logic [15:0][5:0]  tag_strip;
   logic [15:0]       tag_parity;
 
@@ -105,8 +107,8 @@ module feature_slot_table #(
     logic own_row;
 
     assign own_strip = (tag_strip[j] == release_strip_number) & (tag_parity[j] == release_parity);
-    assign own_row = (tag_row[j] == release_row_number) & (tag_strip[j] == release_strip_number) &
-                     (tag_parity[j] == release_parity);
+    assign own_row = (tag_row[j] == release_row_number[9:4]) & (release_row_number[3:0] == 4'(j)) &
+                     (tag_strip[j] == release_strip_number) & (tag_parity[j] == release_parity);
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush || (release_strip && own_strip)) begin
@@ -122,7 +124,7 @@ module feature_slot_table #(
 
     always_ff @(posedge clk) begin
       if (start_valid && start_row[3:0] == 4'(j)) begin
-        tag_row[j] <= start_row;
+        tag_row[j] <= start_row[9:4];
         tag_strip[j] <= start_strip;
         tag_parity[j] <= start_parity;
       end
@@ -138,13 +140,13 @@ module feature_slot_table #(
   logic [3:0] check_slot;
   logic       looked;
   slot_t      looked_state;
-  logic [9:0] looked_row;
+  logic [5:0] looked_row;
   logic [5:0] looked_strip;
   logic       looked_parity;
   logic       row_match;
 
   assign check_slot = check_rows[3:0];
-  assign row_match = looked & (looked_state == SLOT_LOADED) & (looked_row == check_rows[9:0]) &
+  assign row_match = looked & (looked_state == SLOT_LOADED) & (looked_row == check_rows[9:4]) &
                      (looked_strip == check_strip) & (looked_parity == check_parity) & ~check_all;
 
   always_ff @(posedge clk) begin
@@ -158,7 +160,7 @@ module feature_slot_table #(
   end
 
   always_ff @(posedge clk) begin
-    looked_state <= state[check_slot];
+    looked_state <= slot_t'(state[check_slot]);
     looked_row <= tag_row[check_slot];
     looked_strip <= tag_strip[check_slot];
     looked_parity <= tag_parity[check_slot];

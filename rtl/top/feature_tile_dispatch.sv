@@ -48,10 +48,17 @@ module feature_tile_dispatch (
     .gated_clk   (rest_clk)
   );
 
+  // The port registers hold the complement. The flops have an inverting output
+  // only, so the partition pins are then driven without an inverter.
+  logic [63:0] tile_data_inverted;
+  logic [1:0]  tile_quad_inverted;
+  logic [3:0]  tile_slot_inverted;
+  logic [4:0]  tile_column_inverted;
+
   always_ff @(posedge rest_clk) begin
     rest <= beat_data[255:64];
-    tile_slot <= beat_slot;
-    tile_column <= beat_column;
+    tile_slot_inverted <= ~beat_slot;
+    tile_column_inverted <= ~beat_column;
   end
 
   clock_gate u_port_gate (
@@ -63,12 +70,17 @@ module feature_tile_dispatch (
 
   always_ff @(posedge port_clk) begin
     if (beat_valid) begin
-      tile_data <= beat_data[63:0];
-      tile_quad <= 2'd0;
+      tile_data_inverted <= ~beat_data[63:0];
+      tile_quad_inverted <= ~2'd0;
     end else begin
-      tile_data <= rest[next_quad];
-      tile_quad <= next_quad + 2'd1;
+      tile_data_inverted <= ~rest[next_quad];
+      tile_quad_inverted <= ~(next_quad + 2'd1);
     end
   end
+
+  assign tile_data = ~tile_data_inverted;
+  assign tile_quad = ~tile_quad_inverted;
+  assign tile_slot = ~tile_slot_inverted;
+  assign tile_column = ~tile_column_inverted;
 
 endmodule

@@ -1,12 +1,12 @@
 module fuse_requant #(
-  parameter int LATENCY = 7
+  parameter int LATENCY = 8
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              in_valid,
-  input  logic [15:0][15:0] in_aligned,
-  input  logic [15:0][15:0] in_lateral,
+  input  logic [3:0][15:0]  in_aligned,
+  input  logic [3:0][15:0]  in_lateral,
   input  logic [15:0]       scale,
   input  logic [4:0]        shift,
   input  logic [7:0]        zero_point,
@@ -14,8 +14,7 @@ module fuse_requant #(
   output logic [15:0][7:0]  out_data
 );
 
-  // beat timing; channels 4g to 4g+3 enter the lanes in cycle g of a beat, those of
-  // group 0 straight from the inputs
+  // beat timing; channels 4g to 4g+3 of a beat are on the inputs in cycle g
   logic [LATENCY-1:0] valid;
 
   always_ff @(posedge clk) begin
@@ -27,31 +26,6 @@ module fuse_requant #(
   end
 
   assign out_valid = valid[LATENCY-1];
-
-  // beat registers
-  logic [3:1][3:0][15:0] held_aligned;
-  logic [3:1][3:0][15:0] held_lateral;
-
-  for (genvar g = 1; g < 4; g++) begin : g_held
-    logic             held_clk;
-    logic [3:0][15:0] aligned;
-    logic [3:0][15:0] lateral;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (in_valid),
-      .test_enable (scan_en),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      aligned <= in_aligned[4*g +: 4];
-      lateral <= in_lateral[4*g +: 4];
-    end
-
-    assign held_aligned[g] = aligned;
-    assign held_lateral[g] = lateral;
-  end
 
   // settings; the scale is recoded once a beat into radix-4 digits from -2 to 2, the top
   // one being 0 or 1; shift and zero point are copied on for the later groups, stored
@@ -89,9 +63,10 @@ module fuse_requant #(
     zero_point_first <= zero_point;
   end
 
-  // the digits serve cycles 1 to 4 of a beat and the shift and zero point cycles 3 to 6,
-  // so the next beat may load its own four cycles later; each lane has its own copy of
-  // the shift, whose fanout would otherwise take a chain of buffers
+  // the digits serve cycles 1 to 4 of a beat, the shift cycles 3 to 6 and the zero
+  // point cycles 4 to 7, so the next beat may load its own four cycles later; each
+  // lane has its own copy of the shift, whose fanout would otherwise take a chain
+  // of buffers
   clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (valid[1]),
@@ -102,6 +77,18 @@ module fuse_requant #(
   always_ff @(posedge shift_clk) begin
     shift_inverted <= {4{~shift_first}};
     upper <= 33'h1_ffff_ffff << (6'(shift_first) + 6'd8);
+  end
+
+  logic zero_point_clk;
+
+  clock_gate u_zero_point_gate (
+    .clk         (clk),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (zero_point_clk)
+  );
+
+  always_ff @(posedge zero_point_clk) begin
     zero_point_inverted <= ~zero_point_first;
   end
 
@@ -121,14 +108,8 @@ module fuse_requant #(
 
     assign shift_now = ~shift_inverted[c];
 
-    assign aligned = (in_aligned[c] & {16{in_valid}}) |
-                     (held_aligned[1][c] & {16{valid[0]}}) |
-                     (held_aligned[2][c] & {16{valid[1]}}) |
-                     (held_aligned[3][c] & {16{valid[2]}});
-    assign lateral = (in_lateral[c] & {16{in_valid}}) |
-                     (held_lateral[1][c] & {16{valid[0]}}) |
-                     (held_lateral[2][c] & {16{valid[1]}}) |
-                     (held_lateral[3][c] & {16{valid[2]}});
+    assign aligned = in_aligned[c];
+    assign lateral = in_lateral[c];
 
     always_ff @(posedge clk) begin
       sum <= 17'($signed(aligned)) + 17'($signed(lateral));
@@ -182,9 +163,18 @@ module fuse_requant #(
 
     // product
     logic [32:0] product;
+    logic [32:0] product_next;
+
+    arith_prefix_adder #(
+      .WIDTH (33)
+    ) u_product_adder (
+      .a   (product_sum),
+      .b   (product_carry),
+      .sum (product_next)
+    );
 
     always_ff @(posedge clk) begin
-      product <= product_sum + product_carry;
+      product <= product_next;
     end
 
     // y = (2 * product) >>> shift, so that (y + 1) >>> 1 is the rounded result for every
@@ -194,6 +184,7 @@ module fuse_requant #(
     logic signed [33:0] shifted;
     // verilator lint_on UNUSEDSIGNAL
     logic [32:0]        differs;
+    logic [9:0]         clamped_next;
     logic [9:0]         clamped;
     logic [10:0]        rounded;
 
@@ -202,10 +193,15 @@ module fuse_requant #(
 
     always_comb begin
       if (!(|(differs & upper))) begin
-        clamped = shifted[9:0];
+        clamped_next = shifted[9:0];
       end else begin
-        clamped = product[32] ? 10'h200 : 10'h1ff;
+        clamped_next = product[32] ? 10'h200 : 10'h1ff;
       end
+    end
+
+    // the shift and the rounding take a cycle each
+    always_ff @(posedge clk) begin
+      clamped <= clamped_next;
     end
 
     // (y + 2 * zero_point + 1) >>> 1, clamped to INT8
@@ -227,7 +223,7 @@ module fuse_requant #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (valid[g+2]),
+      .enable      (valid[g+3]),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );

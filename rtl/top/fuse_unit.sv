@@ -39,6 +39,7 @@ module fuse_unit (
   output logic [5:0]       free_strip_number,
   output logic             frame_done,
   output logic             idle,
+  output logic             pop_pending,
   output logic             parity
 );
 
@@ -51,6 +52,7 @@ module fuse_unit (
 
   logic        stopped;
   logic        begin_pixel;
+  logic        discard;
   logic        finish;
   logic        pair_end;
   logic        strip_done;
@@ -58,11 +60,14 @@ module fuse_unit (
 
   assign stopped = abort_pending & (parity == abort_parity);
   assign begin_pixel = ~busy & (&result_ready) & lateral_ready & egress_room & ~stopped;
+
+  // Results of an aborted frame are dropped as they come, which returns the
+  // credit that the last tap of a pixel still in issue may be waiting for.
+  assign discard = ~busy & (&result_ready) & stopped;
   assign finish = busy & (step == 4'd15);
   assign pair = row[10:1];
   assign pair_end = (&column) & row[0];
   assign strip_done = pair_end & (pair == set_row_pairs[parity]);
-  assign idle = ~busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -97,84 +102,113 @@ module fuse_unit (
     end
   end
 
-  // Words 2g and 2g+1 of the lateral pixel are read in steps 4g and 4g+1, so
-  // beat g leaves for requantization in step 4g+3. The requantizer shares its
-  // multipliers over four cycles and takes a beat at most every fourth cycle.
-  // The pixel finishes with its last beat, so the egress room seen by the
-  // next pixel already counts that beat.
-  logic       capture_low;
-  logic       capture_high;
-  logic [1:0] capture_group;
-
-  // the read controls have their own registers, taken from the next step, to
-  // keep the macro pins off the step counter that also steers the wide select
+  // Part k of beat g (channels 16g+4k to 16g+4k+3) is loaded into the lane
+  // registers in step 4g+k+2 and requantized in the next cycle, so beat g
+  // enters the requantizer in step 4g+3. Lateral word 2g+k/2 is read in step
+  // 4g+k+1 for even k, and its upper half is kept for the odd part. The
+  // requantizer shares its multipliers over the four parts of a beat. The last
+  // parts are loaded after the pixel has finished, so its results are released
+  // only with the last part, and the next pixel meanwhile counts one result
+  // fewer in each buffer.
   logic [3:0] step_next;
   logic       busy_next;
+  logic [1:0] lane_busy;
+  logic [3:0] lane_step;
+  logic [3:0] part;
+  logic       load;
+  logic       beat_load;
 
   assign step_next = begin_pixel ? 4'd0 : step + 4'd1;
   assign busy_next = begin_pixel | (busy & ~finish);
 
+  // the read controls have their own registers, taken from the next step, to
+  // keep the macro pins off the step counter
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       lateral_read <= 1'b0;
       lateral_word <= '0;
+      lane_busy <= '0;
     end else begin
-      lateral_read <= busy_next & ~step_next[1];
-      lateral_word <= {step_next[3:2], step_next[0]};
+      lateral_read <= busy_next & step_next[0];
+      lateral_word <= step_next[3:1];
+      lane_busy <= {lane_busy[0], busy};
     end
   end
-  assign capture_low = busy & (step[1:0] == 2'd1);
-  assign capture_high = busy & (step[1:0] == 2'd2);
-  assign capture_group = step[3:2];
 
-  logic [127:0]     lateral_low;
-  logic [127:0]     lateral_high;
-  logic [255:0]     aligned;
-  logic             requant_valid;
-  logic [15:0]      scale;
-  logic [4:0]       shift;
-  logic [7:0]       zero_point;
+  always_ff @(posedge clk) begin
+    lane_step <= step;
+    part <= lane_step;
+  end
+
+  assign load = lane_busy[1];
+  assign beat_load = load & (part[1:0] == 2'd0);
+  assign pop_pending = (lane_busy[0] & (&lane_step)) | (load & (&part));
+  assign idle = ~busy & ~(|lane_busy);
+
+  logic [63:0] lane_aligned;
+  logic [63:0] lane_lateral;
+  logic [63:0] lateral_upper;
+  logic        requant_valid;
+  logic [15:0] scale;
+  logic [4:0]  shift;
+  logic [7:0]  zero_point;
+  logic [1:0]   beat_group;
+  logic [255:0] head;
+
+  assign beat_group = part[3:2];
+  assign head = result_head[beat_group];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       requant_valid <= 1'b0;
     end else begin
-      requant_valid <= capture_high;
+      requant_valid <= beat_load;
     end
   end
 
-  logic low_clk;
-  logic high_clk;
+  logic lane_clk;
+  logic upper_clk;
+  logic beat_clk;
 
-  clock_gate u_low_gate (
+  clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (capture_low),
+    .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (low_clk)
+    .gated_clk   (lane_clk)
   );
 
-  clock_gate u_high_gate (
+  clock_gate u_upper_gate (
     .clk         (clk),
-    .enable      (capture_high),
+    .enable      (load & ~part[0]),
     .test_enable (scan_en),
-    .gated_clk   (high_clk)
+    .gated_clk   (upper_clk)
   );
 
-  always_ff @(posedge low_clk) begin
-    lateral_low <= lateral_data;
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_aligned <= head[64*part[1:0] +: 64];
+    lane_lateral <= part[0] ? lateral_upper : lateral_data[63:0];
   end
 
-  always_ff @(posedge high_clk) begin
-    lateral_high <= lateral_data;
-    aligned <= result_head[capture_group];
+  always_ff @(posedge upper_clk) begin
+    lateral_upper <= lateral_data[127:64];
+  end
+
+  always_ff @(posedge beat_clk) begin
     scale <= set_scale[parity];
     shift <= set_shift[parity];
     zero_point <= set_zero_point[parity];
     beat_number <= set_number[parity];
-    beat_frame_start <= (capture_group == 2'd0) & (strip == 6'd0) & (row == 11'd0) & (column == 5'd0);
-    beat_strip_start <= (capture_group == 2'd0) & (row == 11'd0) & (column == 5'd0);
-    beat_last <= (capture_group == 2'd3) & (&column);
-    beat_pixel_end <= capture_group == 2'd3;
+    beat_frame_start <= (beat_group == 2'd0) & (strip == 6'd0) & (row == 11'd0) & (column == 5'd0);
+    beat_strip_start <= (beat_group == 2'd0) & (row == 11'd0) & (column == 5'd0);
+    beat_last <= (beat_group == 2'd3) & (&column);
+    beat_pixel_end <= beat_group == 2'd3;
   end
 
   assign beat_valid = requant_valid;
@@ -184,8 +218,8 @@ module fuse_unit (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_valid   (requant_valid),
-    .in_aligned (aligned),
-    .in_lateral ({lateral_high, lateral_low}),
+    .in_aligned (lane_aligned),
+    .in_lateral (lane_lateral),
     .scale      (scale),
     .shift      (shift),
     .zero_point (zero_point),
@@ -194,7 +228,7 @@ module fuse_unit (
   );
 
   // pixel done: buffers released, window rows freed
-  assign result_pop = finish;
+  assign result_pop = (load & (&part)) | discard;
   assign lateral_release = finish;
   assign free_row = finish & pair_end & (pair >= 10'd7);
   assign free_row_number = pair - 10'd7;

@@ -1,8 +1,9 @@
 module fused_egress #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         flush,
   input  logic         frame_done,
@@ -28,9 +29,6 @@ module fused_egress #(
 
   // An entry is taken when its beat enters requantization and filled when the
   // result leaves it, so the credit covers any requantization latency.
-  logic [POINTER_BITS:0]   alloc_pointer;
-  logic [POINTER_BITS:0]   fill_pointer;
-  logic [POINTER_BITS:0]   read_pointer;
   logic [POINTER_BITS:0]   occupancy;
   logic [DEPTH-1:0]        used;
   logic [DEPTH-1:0]        filled;
@@ -53,10 +51,8 @@ module fused_egress #(
   logic                    output_free;
   logic                    output_valid;
 
-  assign alloc_entry = alloc_pointer[POINTER_BITS-1:0];
-  assign fill_entry = fill_pointer[POINTER_BITS-1:0];
-  assign head = read_pointer[POINTER_BITS-1:0];
-  assign occupancy = alloc_pointer - read_pointer;
+  // Six entries are enough for an open consumer. A pixel begins with at most the
+  // last two beats of the previous one still waiting, and it needs four.
   assign room = occupancy <= (POINTER_BITS + 1)'(DEPTH - 4);
 
   // beats of an aborted frame are dropped at the head unless their pixel is on the port
@@ -67,23 +63,25 @@ module fused_egress #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_pointer <= '0;
-      fill_pointer <= '0;
-      read_pointer <= '0;
+      alloc_entry <= '0;
+      fill_entry <= '0;
+      head <= '0;
+      occupancy <= '0;
       used <= '0;
       filled <= '0;
       current <= '0;
       dropped <= '0;
     end else begin
       if (beat_valid) begin
-        alloc_pointer <= alloc_pointer + 1'b1;
+        alloc_entry <= (alloc_entry == POINTER_BITS'(DEPTH - 1)) ? '0 : alloc_entry + 1'b1;
       end
       if (fused_valid) begin
-        fill_pointer <= fill_pointer + 1'b1;
+        fill_entry <= (fill_entry == POINTER_BITS'(DEPTH - 1)) ? '0 : fill_entry + 1'b1;
       end
       if (discard || present) begin
-        read_pointer <= read_pointer + 1'b1;
+        head <= (head == POINTER_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
+      occupancy <= occupancy + (POINTER_BITS + 1)'(beat_valid) - (POINTER_BITS + 1)'(discard || present);
       for (int i = 0; i < DEPTH; i++) begin
         if ((discard || present) && head == POINTER_BITS'(i)) begin
           used[i] <= 1'b0;
@@ -153,7 +151,7 @@ module fused_egress #(
     end
   end
 
-  assign fused_tvalid = output_valid & rst_n;
+  assign fused_tvalid = output_valid & port_rst_n;
 
   logic output_clk;
 
@@ -164,9 +162,16 @@ module fused_egress #(
     .gated_clk   (output_clk)
   );
 
+  // The output data holds the complement, as the requantizer's results do. The
+  // flops have an inverting output only, so the copies and the port then need
+  // no inverter.
+  logic [127:0] tdata_inverted;
+
   always_ff @(posedge output_clk) begin
-    fused_tdata <= entry_data[head];
+    tdata_inverted <= ~entry_data[head];
   end
+
+  assign fused_tdata = ~tdata_inverted;
 
   // side-band bits are known from reset on, so a consumer never sees an unknown mark
   always_ff @(posedge clk) begin

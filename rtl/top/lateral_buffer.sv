@@ -1,7 +1,6 @@
 module lateral_buffer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         flush,
 
   input  logic [1:0]   write_group,
@@ -16,34 +15,33 @@ module lateral_buffer (
   output logic         pixel_ready
 );
 
-  // A beat is two words. The low word is written from the ingress in the cycle
-  // the beat is taken and the high word in the next free cycle. Reads win the port.
+  // A beat is two words, written in two free cycles while the ingress keeps
+  // offering it, and it is taken with its high word. Reads win the port.
   logic [5:0]   start_pixel;
   logic [5:0]   write_pixel;
   logic [5:0]   read_pixel;
   logic         space;
-  logic         high_pending;
-  logic [1:0]   high_group;
-  logic [127:0] high_word;
+  logic         low_done;
+  logic         write_low;
   logic         write_high;
   logic         memory_enable;
   logic         memory_write;
   logic [7:0]   memory_address;
   logic [127:0] memory_data;
 
-  assign write_ready = ~high_pending & ~read_valid & ((write_group != 2'd0) | space);
-  assign write_high = high_pending & ~read_valid;
-  assign memory_enable = read_valid | write_valid | write_high;
+  assign write_low = write_valid & ~low_done & ~read_valid & ((write_group != 2'd0) | space);
+  // ready is kept off the offer itself, which the ingress combines with it
+  assign write_ready = low_done & ~read_valid;
+  assign write_high = write_valid & write_ready;
+  assign memory_enable = read_valid | write_low | write_high;
   assign memory_write = ~read_valid;
-  assign memory_data = high_pending ? high_word : write_data[127:0];
+  assign memory_data = low_done ? write_data[255:128] : write_data[127:0];
 
   always_comb begin
     if (read_valid) begin
       memory_address = {read_pixel[4:0], read_word};
-    end else if (high_pending) begin
-      memory_address = {write_pixel[4:0], high_group, 1'b1};
     end else begin
-      memory_address = {write_pixel[4:0], write_group, 1'b0};
+      memory_address = {write_pixel[4:0], write_group, low_done};
     end
   end
 
@@ -58,38 +56,24 @@ module lateral_buffer (
     );
   end
 
-  logic high_clk;
-
-  clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (~high_pending),
-    .test_enable (scan_en),
-    .gated_clk   (high_clk)
-  );
-
-  always_ff @(posedge high_clk) begin
-    high_word <= write_data[255:128];
-    high_group <= write_group;
-  end
-
   // pixel pointers
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       start_pixel <= '0;
       write_pixel <= '0;
       read_pixel <= '0;
-      high_pending <= 1'b0;
+      low_done <= 1'b0;
       space <= 1'b1;
     end else begin
-      if (write_valid) begin
-        high_pending <= 1'b1;
+      if (write_low) begin
+        low_done <= 1'b1;
       end else if (write_high) begin
-        high_pending <= 1'b0;
+        low_done <= 1'b0;
       end
-      if (write_valid && write_group == 2'd0) begin
+      if (write_low && write_group == 2'd0) begin
         start_pixel <= start_pixel + 6'd1;
       end
-      if (write_high && high_group == 2'd3) begin
+      if (write_high && write_group == 2'd3) begin
         write_pixel <= write_pixel + 6'd1;
       end
       if (release_pixel) begin

@@ -13,28 +13,29 @@ module link_pipeline (
   // the link owner's reset empties both stages, so none is used here
   logic [527:0] first_data;
   logic         first_valid;
-  logic [527:0] second_data;
-  logic         second_valid;
+  logic [527:0] second_data_inverted;
+  logic         second_valid_inverted;
   logic         first_credit;
-  logic         second_credit;
+  logic         second_credit_inverted;
 
-  // west to east
+  // The second stage holds the complement. The flops have an inverting output
+  // only, so each stage then passes its bit on without an inverter.
   always_ff @(posedge clk) begin
     first_data <= link_in_data;
     first_valid <= link_in_valid;
-    second_data <= first_data;
-    second_valid <= first_valid;
+    second_data_inverted <= ~first_data;
+    second_valid_inverted <= ~first_valid;
   end
 
-  assign link_out_data = second_data;
-  assign link_out_valid = second_valid;
+  assign link_out_data = ~second_data_inverted;
+  assign link_out_valid = ~second_valid_inverted;
 
   // credit return, east to west
   always_ff @(posedge clk) begin
     first_credit <= link_credit_in;
-    second_credit <= first_credit;
+    second_credit_inverted <= ~first_credit;
   end
 
-  assign link_credit_out = second_credit;
+  assign link_credit_out = ~second_credit_inverted;
 
 endmodule

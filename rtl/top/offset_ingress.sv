@@ -1,6 +1,7 @@
 module offset_ingress (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
 
   input  logic [255:0]    offset_tdata,
@@ -51,7 +52,7 @@ module offset_ingress (
   logic         take;
 
   assign incoming = {offset_tlast, offset_tuser[15:8], offset_tuser[2:0], offset_tdata};
-  assign offset_tready = ready & rst_n;
+  assign offset_tready = ready & port_rst_n;
   assign take = offset_tvalid & ready;
   assign head_load = ~head_valid | head_pop;
   assign spare_next = ~head_load & (spare_valid | take);

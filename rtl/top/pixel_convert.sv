@@ -6,12 +6,11 @@ module pixel_convert (
   input  logic             in_valid,
   output logic             in_ready,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [511:0]     in_data,
+  input  logic [255:0]     in_data,
   // verilator lint_on UNUSEDSIGNAL
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [8:0][15:0] out_dy,
-  output logic [8:0][15:0] out_dx,
+  input  logic [3:0]       taken,
   output logic [8:0][16:0] out_weight,
   output logic [3:0]       out_status
 );
@@ -22,7 +21,8 @@ module pixel_convert (
   logic out_fire;
 
   assign clear = !rst_n || flush;
-  assign in_fire = in_valid && in_ready;
+  // a read asked for with in_ready arrives in the next cycle and is always taken
+  assign in_fire = in_valid;
   assign out_fire = out_valid && out_ready;
 
   // input record; the logits are held as keys that order them as their conversions,
@@ -37,15 +37,11 @@ module pixel_convert (
     end
   endfunction
 
-  logic [8:0][15:0] input_y;
-  logic [8:0][15:0] input_x;
   logic [8:0][15:0] input_key;
   logic [8:0]       input_nan;
 
   for (genvar g = 0; g < 3; g++) begin : g_input
     logic             input_clk;
-    logic [2:0][15:0] y;
-    logic [2:0][15:0] x;
     logic [2:0][15:0] logit_key;
     logic [2:0]       logit_nan;
 
@@ -58,15 +54,11 @@ module pixel_convert (
 
     always_ff @(posedge input_clk) begin
       for (int j = 0; j < 3; j++) begin
-        y[j] <= in_data[32*(3*g+j) +: 16];
-        x[j] <= in_data[32*(3*g+j)+16 +: 16];
-        logit_key[j] <= key(in_data[16*(18+3*g+j) +: 16]);
-        logit_nan[j] <= (&in_data[16*(18+3*g+j)+7 +: 8]) && (|in_data[16*(18+3*g+j) +: 7]);
+        logit_key[j] <= key(in_data[16*(2+3*g+j) +: 16]);
+        logit_nan[j] <= (&in_data[16*(2+3*g+j)+7 +: 8]) && (|in_data[16*(2+3*g+j) +: 7]);
       end
     end
 
-    assign input_y[3*g +: 3] = y;
-    assign input_x[3*g +: 3] = x;
     assign input_key[3*g +: 3] = logit_key;
     assign input_nan[3*g +: 3] = logit_nan;
   end
@@ -75,7 +67,10 @@ module pixel_convert (
   typedef enum logic [2:0] {
     LOGIT_FIRST,
     LOGIT_SECOND,
+    LOGIT_THIRD,
+    LOGIT_FOURTH,
     LOGIT_MAXIMUM,
+    LOGIT_FETCH,
     LOGIT_ISSUE,
     LOGIT_DONE
   } logit_phase_t;
@@ -85,93 +80,88 @@ module pixel_convert (
   logic [8:0]   issue_select;
   logic         issue_allowed;
   logic         issue_fire;
-  logic         logits_finishing;
-  logic         offsets_done;
-  logic [8:0]   offset_select;
-  logic         offset_fire;
-  logic         offsets_finishing;
   logic         front_finish;
-  logic         offsets_full;
   logic         issue_bank_free;
 
   assign issue_fire = front_busy && (logit_phase == LOGIT_ISSUE) && (!issue_select[0] || issue_allowed);
-  assign logits_finishing = (logit_phase == LOGIT_DONE) || (issue_fire && issue_select[8]);
-  assign offset_fire = front_busy && !offsets_done && !offsets_full && (logit_phase != LOGIT_MAXIMUM);
-  assign offsets_finishing = offsets_done || (offset_fire && offset_select[8]);
-  assign front_finish = front_busy && logits_finishing && offsets_finishing;
-  assign in_ready = !clear && (!front_busy || front_finish);
+  assign front_finish = issue_fire && issue_select[8];
+
+  // the next pixel is read while the last logit issues, whose key is long fetched
+  assign in_ready = !clear && !in_valid && (!front_busy || ((logit_phase == LOGIT_ISSUE) && issue_select[8]));
 
   always_ff @(posedge clk) begin
     if (clear) begin
       front_busy <= 1'b0;
       logit_phase <= LOGIT_DONE;
-      offsets_done <= 1'b1;
     end else if (in_fire) begin
       front_busy <= 1'b1;
       logit_phase <= LOGIT_FIRST;
-      offsets_done <= 1'b0;
     end else begin
       if (front_finish) begin
         front_busy <= 1'b0;
       end
       case (logit_phase)
         LOGIT_FIRST: logit_phase <= LOGIT_SECOND;
-        LOGIT_SECOND: logit_phase <= LOGIT_MAXIMUM;
-        LOGIT_MAXIMUM: logit_phase <= LOGIT_ISSUE;
+        LOGIT_SECOND: logit_phase <= LOGIT_THIRD;
+        LOGIT_THIRD: logit_phase <= LOGIT_FOURTH;
+        LOGIT_FOURTH: logit_phase <= LOGIT_MAXIMUM;
+        LOGIT_MAXIMUM: logit_phase <= LOGIT_FETCH;
+        LOGIT_FETCH: logit_phase <= LOGIT_ISSUE;
         LOGIT_ISSUE: begin
-          if (issue_fire && issue_select[8]) begin
+          if (front_finish) begin
             logit_phase <= LOGIT_DONE;
           end
         end
         default: logit_phase <= LOGIT_DONE;
       endcase
-      if (offset_fire && offset_select[8]) begin
-        offsets_done <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_fire) begin
       issue_select <= 9'd1;
-      offset_select <= 9'd1;
-    end else begin
-      if (issue_fire) begin
-        issue_select <= {issue_select[7:0], 1'b0};
-      end
-      if (offset_fire) begin
-        offset_select <= {offset_select[7:0], 1'b0};
-      end
+    end else if (issue_fire) begin
+      issue_select <= {issue_select[7:0], 1'b0};
     end
   end
 
-  // maximum
+  // maximum, one comparison a stage; each stage is read only in the cycle after
+  // it is taken
   function automatic logic [15:0] larger(input logic [15:0] a, input logic [15:0] b);
     return (a >= b) ? a : b;
   endfunction
 
   logic [8:0][15:0] keys;
+  logic [3:0][15:0] quarter_key;
   logic [1:0][15:0] half_key;
   logic [15:0]      top_key;
 
   assign keys = input_key;
 
-  // the halves and the top are read only in the cycle after they are taken
   always_ff @(posedge clk) begin
-    half_key[0] <= larger(larger(keys[0], keys[1]), larger(keys[2], keys[3]));
-    half_key[1] <= larger(larger(keys[4], keys[5]), larger(keys[6], keys[7]));
-    top_key <= larger(larger(half_key[0], half_key[1]), keys[8]);
+    for (int i = 0; i < 4; i++) begin
+      quarter_key[i] <= larger(keys[2*i], keys[2*i+1]);
+    end
+    half_key[0] <= larger(quarter_key[0], quarter_key[1]);
+    half_key[1] <= larger(quarter_key[2], quarter_key[3]);
+    top_key <= larger(half_key[0], half_key[1]);
   end
 
-  // logits are converted a cycle ahead of their issue, the first one while the maximum
-  // is converted
+  // One converter serves the maximum and then the logits. Its input is a key
+  // fetched into a register a cycle ahead, the maximum first. The flags of the
+  // maximum are not kept, since it is one of the logits.
   function automatic logic [15:0] unkey(input logic [15:0] value);
     return value[15] ? {1'b0, value[14:0]} : ~value;
   endfunction
 
   logic [8:0]  fetch_select;
-  logic [15:0] fetched_key;
-  logic        fetched_nan;
+  logic [15:0] fetch_key;
+  logic        fetch_nan;
+  logic        fetch_clk;
+  logic        fetch_step;
+  logic        convert_step;
+  logic [15:0] selected_key;
+  logic        selected_nan;
   logic [15:0] logit_fixed;
   // verilator lint_off UNUSEDSIGNAL
   logic        logit_converted_nan;
@@ -179,22 +169,51 @@ module pixel_convert (
   logic [2:0]  logit_converted_flags;
   logic [15:0] logit;
   logic [3:0]  logit_flags;
+  logic        logit_clk;
+  logic [15:0] maximum;
+  logic        maximum_clk;
 
-  assign fetch_select = issue_fire ? {issue_select[7:0], 1'b0} : issue_select;
+  assign convert_step = front_busy && ((logit_phase == LOGIT_FETCH) || issue_fire);
+  assign fetch_step = front_busy && ((logit_phase == LOGIT_FOURTH) || (logit_phase == LOGIT_MAXIMUM) || convert_step);
 
   always_comb begin
-    fetched_key = 16'd0;
-    fetched_nan = 1'b0;
+    selected_key = 16'd0;
+    selected_nan = 1'b0;
     for (int i = 0; i < 9; i++) begin
-      fetched_key = fetched_key | (input_key[i] & {16{fetch_select[i]}});
-      fetched_nan = fetched_nan | (input_nan[i] & fetch_select[i]);
+      selected_key = selected_key | (input_key[i] & {16{fetch_select[i]}});
+      selected_nan = selected_nan | (input_nan[i] & fetch_select[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_fire) begin
+      fetch_select <= 9'd1;
+    end else if (fetch_step && (logit_phase != LOGIT_FOURTH)) begin
+      fetch_select <= {fetch_select[7:0], 1'b0};
+    end
+  end
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_step),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (logit_phase == LOGIT_FOURTH) begin
+      fetch_key <= larger(top_key, keys[8]);
+      fetch_nan <= 1'b0;
+    end else begin
+      fetch_key <= selected_key;
+      fetch_nan <= selected_nan;
     end
   end
 
   bf16_to_fixed #(
     .FRACTION_BITS (8)
   ) u_logit (
-    .value      (unkey(fetched_key)),
+    .value      (unkey(fetch_key)),
     .fixed      (logit_fixed),
     .nan        (logit_converted_nan),
     .infinity   (logit_converted_flags[0]),
@@ -202,70 +221,17 @@ module pixel_convert (
     .saturation (logit_converted_flags[2])
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_logit_gate (
+    .clk         (clk),
+    .enable      (convert_step),
+    .test_enable (scan_en),
+    .gated_clk   (logit_clk)
+  );
+
+  always_ff @(posedge logit_clk) begin
     logit <= logit_fixed;
-    logit_flags <= {logit_converted_flags, fetched_nan};
+    logit_flags <= {logit_converted_flags, fetch_nan};
   end
-
-  // the maximum goes through the dy converter, which is kept free for it; with its
-  // exponent raised by 2 (at most to 254) a value converts with 6 fraction bits exactly
-  // as it does with 8
-  logic [15:0] top_raw;
-  logic [7:0]  top_exponent;
-  logic [15:0] maximum;
-  logic        maximum_clk;
-
-  assign top_raw = unkey(top_key);
-
-  always_comb begin
-    if ((top_raw[14:7] == 8'd0) || (top_raw[14:7] == 8'd255)) begin
-      top_exponent = top_raw[14:7];
-    end else if (top_raw[14:7] >= 8'd253) begin
-      top_exponent = 8'd254;
-    end else begin
-      top_exponent = top_raw[14:7] + 8'd2;
-    end
-  end
-
-  // offset conversion, one tap a cycle
-  logic [15:0] y_raw;
-  logic [15:0] x_raw;
-
-  always_comb begin
-    y_raw = {top_raw[15], top_exponent, top_raw[6:0]} & {16{logit_phase == LOGIT_MAXIMUM}};
-    x_raw = 16'd0;
-    for (int i = 0; i < 9; i++) begin
-      y_raw = y_raw | (input_y[i] & {16{offset_select[i] && (logit_phase != LOGIT_MAXIMUM)}});
-      x_raw = x_raw | (input_x[i] & {16{offset_select[i]}});
-    end
-  end
-
-  logic [15:0] y_fixed;
-  logic [15:0] x_fixed;
-  logic [3:0]  y_flags;
-  logic [3:0]  x_flags;
-
-  bf16_to_fixed #(
-    .FRACTION_BITS (6)
-  ) u_dy (
-    .value      (y_raw),
-    .fixed      (y_fixed),
-    .nan        (y_flags[0]),
-    .infinity   (y_flags[1]),
-    .subnormal  (y_flags[2]),
-    .saturation (y_flags[3])
-  );
-
-  bf16_to_fixed #(
-    .FRACTION_BITS (6)
-  ) u_dx (
-    .value      (x_raw),
-    .fixed      (x_fixed),
-    .nan        (x_flags[0]),
-    .infinity   (x_flags[1]),
-    .subnormal  (x_flags[2]),
-    .saturation (x_flags[3])
-  );
 
   clock_gate u_maximum_gate (
     .clk         (clk),
@@ -275,14 +241,14 @@ module pixel_convert (
   );
 
   always_ff @(posedge maximum_clk) begin
-    maximum <= y_fixed;
+    maximum <= logit_fixed;
   end
 
   // status of the pixel in front
   logic [3:0] status;
   logic [3:0] status_next;
 
-  assign status_next = status | (issue_fire ? logit_flags : 4'd0) | (offset_fire ? (y_flags | x_flags) : 4'd0);
+  assign status_next = status | (issue_fire ? logit_flags : 4'd0);
 
   always_ff @(posedge clk) begin
     if (in_fire) begin
@@ -290,44 +256,6 @@ module pixel_convert (
     end else begin
       status <= status_next;
     end
-  end
-
-  // offset store
-  logic [8:0][15:0] offset_y;
-  logic [8:0][15:0] offset_x;
-  logic [3:0]       offset_status;
-  logic             offset_status_clk;
-
-  for (genvar i = 0; i < 9; i++) begin : g_offset
-    logic        offset_clk;
-    logic [15:0] y;
-    logic [15:0] x;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (offset_fire && offset_select[i]),
-      .test_enable (scan_en),
-      .gated_clk   (offset_clk)
-    );
-
-    always_ff @(posedge offset_clk) begin
-      y <= y_fixed;
-      x <= x_fixed;
-    end
-
-    assign offset_y[i] = y;
-    assign offset_x[i] = x;
-  end
-
-  clock_gate u_offset_status_gate (
-    .clk         (clk),
-    .enable      (front_finish),
-    .test_enable (scan_en),
-    .gated_clk   (offset_status_clk)
-  );
-
-  always_ff @(posedge offset_status_clk) begin
-    offset_status <= status_next;
   end
 
   // exponent pipeline: difference to the maximum, scaled, exponential
@@ -422,6 +350,8 @@ module pixel_convert (
   logic                  total_clk;
   logic                  total_pending;
   logic                  divider_start;
+  logic [1:0][3:0]       bank_status;
+  logic                  bank_status_clk;
 
   assign fill_last = exponential_valid && (fill_count == 4'd8);
   assign issue_bank_free = !bank_full[fill_bank] && !total_pending;
@@ -446,6 +376,18 @@ module pixel_convert (
     end
   end
 
+  // the logit flags of a pixel go with its bank
+  clock_gate u_bank_status_gate (
+    .clk         (clk),
+    .enable      (front_finish),
+    .test_enable (scan_en),
+    .gated_clk   (bank_status_clk)
+  );
+
+  always_ff @(posedge bank_status_clk) begin
+    bank_status[fill_bank] <= status_next;
+  end
+
   clock_gate u_total_gate (
     .clk         (clk),
     .enable      (exponential_valid),
@@ -453,8 +395,12 @@ module pixel_convert (
     .gated_clk   (total_clk)
   );
 
+  logic [18:0] total_next;
+
+  assign total_next = ((fill_count == 4'd0) ? 19'd0 : total) + {3'd0, exponential};
+
   always_ff @(posedge total_clk) begin
-    total <= ((fill_count == 4'd0) ? 19'd0 : total) + {3'd0, exponential};
+    total <= total_next;
   end
 
   // divider
@@ -489,11 +435,22 @@ module pixel_convert (
   logic          weight_reading;
   logic          weight_read;
   logic          weight_last;
+  logic [8:0]    weight_free;
+  logic          entry_free;
 
-  // the first exponential is read while the digits are taken
+  // The tap sequencer reads the weights of its pixel from this store, one a tap,
+  // and taken counts the entries it has read. The next pixel's weight i is read
+  // from its bank only once entry i has been taken, and it lands two cycles later.
+  for (genvar i = 0; i < 9; i++) begin : g_free
+    assign weight_free[i] = taken > 4'(i);
+  end
+
+  assign entry_free = |(weight_select & weight_free);
+
+  // the first exponential is read while the digits are taken; entry 0 is always free
   assign weight_start = divider_done && ((weight_state == WEIGHT_EMPTY) || ((weight_state == WEIGHT_DONE) && out_fire));
-  assign weight_read = weight_start || weight_reading;
-  assign weight_last = weight_reading && weight_select[8];
+  assign weight_read = weight_start || (weight_reading && entry_free);
+  assign weight_last = weight_reading && weight_select[8] && entry_free;
 
   // bank and sum bookkeeping
   always_ff @(posedge clk) begin
@@ -637,51 +594,22 @@ module pixel_convert (
     end
   end
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] product;
-  // verilator lint_on UNUSEDSIGNAL
   logic [16:0] weight;
 
-  assign product = product_sum + product_carry;
-  assign weight = product[33:17];
+  arith_prefix_adder #(
+    .WIDTH (34),
+    .LOW   (17)
+  ) u_weight_adder (
+    .a   (product_sum),
+    .b   (product_carry),
+    .sum (weight)
+  );
 
   // output store; it holds every value inverted, because the flops have inverting outputs
   // only and copying or driving a port then needs no inverter
-  logic [8:0][15:0] result_y;
-  logic [8:0][15:0] result_x;
   logic [8:0][16:0] result_weight;
   logic [3:0]       result_status;
-  logic             result_offsets;
-  logic             offset_move;
-
-  assign offset_move = offsets_full && (!result_offsets || out_fire);
-
-  for (genvar g = 0; g < 3; g++) begin : g_result
-    logic             result_clk;
-    logic [2:0][15:0] y;
-    logic [2:0][15:0] x;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (offset_move),
-      .test_enable (scan_en),
-      .gated_clk   (result_clk)
-    );
-
-    always_ff @(posedge result_clk) begin
-      y <= ~offset_y[3*g +: 3];
-      x <= ~offset_x[3*g +: 3];
-    end
-
-    assign result_y[3*g +: 3] = y;
-    assign result_x[3*g +: 3] = x;
-
-    if (g == 0) begin : g_status
-      always_ff @(posedge result_clk) begin
-        result_status <= ~offset_status;
-      end
-    end
-  end
+  logic             result_status_clk;
 
   for (genvar i = 0; i < 9; i++) begin : g_weight
     logic        weight_clk;
@@ -701,22 +629,21 @@ module pixel_convert (
     assign result_weight[i] = value;
   end
 
+  clock_gate u_result_status_gate (
+    .clk         (clk),
+    .enable      (weight_start),
+    .test_enable (scan_en),
+    .gated_clk   (result_status_clk)
+  );
+
+  always_ff @(posedge result_status_clk) begin
+    result_status <= ~bank_status[read_bank];
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      offsets_full <= 1'b0;
-      result_offsets <= 1'b0;
       weight_state <= WEIGHT_EMPTY;
     end else begin
-      if (front_finish) begin
-        offsets_full <= 1'b1;
-      end else if (offset_move) begin
-        offsets_full <= 1'b0;
-      end
-      if (offset_move) begin
-        result_offsets <= 1'b1;
-      end else if (out_fire) begin
-        result_offsets <= 1'b0;
-      end
       if (weight_start) begin
         weight_state <= WEIGHT_FILLING;
       end else if (product_valid && product_select[8]) begin
@@ -727,9 +654,7 @@ module pixel_convert (
     end
   end
 
-  assign out_valid = !clear && result_offsets && (weight_state == WEIGHT_DONE);
-  assign out_dy = ~result_y;
-  assign out_dx = ~result_x;
+  assign out_valid = !clear && (weight_state == WEIGHT_DONE);
   assign out_weight = ~result_weight;
   assign out_status = ~result_status;
 

@@ -82,11 +82,13 @@ module result_buffer #(
         .gated_clk   (beat_clk)
       );
 
+      // the word holds the complement, so the copy from the port register and
+      // the read need no inverter
       always_ff @(posedge beat_clk) begin
-        word <= arrive_data;
+        word <= ~arrive_data;
       end
 
-      assign entry[e][64*b +: 64] = word;
+      assign entry[e][64*b +: 64] = ~word;
     end
   end
 

@@ -31,6 +31,7 @@ module softmax_divider (
   logic [18:0] remainder_next;
 
   assign shifted = {remainder, 2'b00};
+
   assign less_single = {1'b0, shifted} - {3'b000, divisor};
   assign less_double = {1'b0, shifted} - {2'b00, divisor, 1'b0};
   assign less_triple = {1'b0, shifted} - {2'b00, divisor_triple};
@@ -51,8 +52,9 @@ module softmax_divider (
     end
   end
 
-  // control; the result can be taken in the cycle of the last step
+  // control; the result is taken from its register, the cycle after the last step
   logic last;
+  logic exact;
 
   assign last = busy && (count == 4'd8);
 
@@ -85,6 +87,7 @@ module softmax_divider (
   always_ff @(posedge operand_clk) begin
     divisor <= sum;
     divisor_triple <= {1'b0, sum} + {sum, 1'b0};
+    exact <= sum == 19'd32768;
   end
 
   // steps; a sum above 2^15 leaves 2^15 as the remainder after the top two quotient bits
@@ -109,17 +112,9 @@ module softmax_divider (
     end
   end
 
-  assign done = last || ready;
+  assign done = ready;
 
   // a sum of exactly 2^15 gives 2^18, which the steps cannot reach
-  always_comb begin
-    if (divisor == 19'd32768) begin
-      reciprocal = 19'h40000;
-    end else if (ready) begin
-      reciprocal = {1'b0, quotient};
-    end else begin
-      reciprocal = {1'b0, quotient[15:0], digit};
-    end
-  end
+  assign reciprocal = exact ? 19'h40000 : {1'b0, quotient};
 
 endmodule
