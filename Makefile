@@ -155,11 +155,56 @@ $(TOP)/5_route.odb: $(TOP)/hash/route
 $(TOP)/6_final.odb: $(TOP)/hash/final
 	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/finish.tcl > logs/6_final.log 2>&1
 
+# the partition's GDS goes in whole, so each copy carries the routed partition
+$(TOP)/hash/gds: $(TOP)/6_final.def $(GROUP)/6_final.gds FORCE
+	$(call content_hash,$(TOP)/6_final.def $(GROUP)/6_final.gds,$(ASAP7_GDS))
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+$(TOP)/6_final.gds: $(TOP)/hash/gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7_LEF) $(ASAP7)/lef/fakeram_256x64.lef \
+	  $(ASAP7)/lef/fakeram7_64x256.lef $(abspath $(GROUP)/dfa_group.lef)
+	$(TOP_RUN) GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=dfa_top \
+	  -rd in_def=6_final.def -rd in_files="$(ASAP7_GDS) $(abspath $(GROUP)/6_final.gds)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=klayout.lyt -rd out_file=6_final.gds -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1
+
+$(TOP)/reports/layout.png: $(TOP)/6_final.gds flow/scripts/picture.py
+	$(TOP_RUN) $(KLAYOUT) -zz -rd gds=6_final.gds -rd out=reports/layout.png -rd width=900 -rd height=2000 \
+	  -r $(CURDIR)/flow/scripts/picture.py > logs/6_picture.log 2>&1
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
-top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top-picture: $(TOP)/reports/layout.png
+top-final: $(TOP)/6_final.odb top-gds top-picture
+
+# hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics and constraints
+HANDOFF := build/handoff
+.PHONY: handoff signoff signoff-group signoff-top top-gds top-picture
+
+handoff: group-final top-final
+	@mkdir -p $(HANDOFF)/dfa_group $(HANDOFF)/dfa_top
+	cp $(GROUP)/6_final.gds $(GROUP)/dfa_group.lef $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_group_typical.lib \
+	  $(GROUP)/dfa_group_fast.lib $(GROUP)/6_final.v $(GROUP)/6_final.spef $(GROUP_SDC) $(HANDOFF)/dfa_group/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(HANDOFF)/dfa_top/
+
+# every level from the sources to GDS, then sign-off and the project's own checks, partition first
+signoff-group: group-final
+	$(SIGNOFF) run signoff/dfa_group.toml -j $(CI_CORES) --out build/signoff/dfa_group
+
+signoff-top: top-final signoff-group
+	$(SIGNOFF) run signoff/dfa_top.toml -j $(CI_CORES) --out build/signoff/dfa_top
+
+signoff: signoff-group signoff-top handoff checks
 
 include flow/ci.mk
+include checks/checks.mk
+
+.PHONY: checks check-faults
+checks: check-scan-shift check-slvt check-clock-tree check-ir-maps check-flat-timing
+check-faults: check-scan-shift-fault check-slvt-fault check-clock-tree-fault check-ir-maps-fault check-flat-timing-fault

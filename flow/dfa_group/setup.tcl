@@ -38,6 +38,11 @@ set scan_chains {
   {scan_in scan_out core_clk}
 }
 
+# placement
+# No net is wide enough to slow the placer's repair.
+set placement_fanout_limit 0
+set placement_timing_driven 1
+
 # routing
 # The supply pins are the M6 straps and nothing goes above them, so the top keeps M7 for its own
 # straps and buses. Detailed routing starts only from a nearly met design.

@@ -27,3 +27,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf [cell_name BUFx12 $main_vt]
 
 attach_macro_clocks $sram_clocks $register_sinks
+
+# SRAM clock buffers
+# On a shared leaf net the partition's bank clock pins read up to 82 ps of slew at the typical
+# corner, against the 60 ps that sign-off allows on this kit, so each SRAM gets its own buffer.
+foreach master {fakeram7_64x256 fakeram_256x64} {
+  buffer_macro_clocks $master clk [cell_name BUFx8 $main_vt] 1.5
+}

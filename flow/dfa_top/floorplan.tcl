@@ -30,7 +30,6 @@ set row_pair 0.54
 set margin_x 5.0
 set margin_y 10.0
 set max_gap 12.0
-set spine_height 100.0
 set core_inset_x 1.08
 set core_inset_y 2.16
 
@@ -39,6 +38,32 @@ set east_x [expr {[grid_floor [expr {$west_x + 2 * $group_width + $max_gap - 2 *
   + 2 * $track_offset - $group_width}]
 set gap [expr {$east_x - $west_x - $group_width}]
 set die_width [expr {$east_x + $group_width + $west_x}]
+
+# spine
+# The spine holds every standard cell of the top beside the six SRAMs, so its height follows from
+# the netlist's area with scan flops, the growth through placement and a utilization target that
+# leaves room for the SRAMs' hold buffers and the buses to the partitions.
+set cell_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set scan [scan_master [$master getName]]
+  if {$scan ne "NULL"} {
+    set master $scan
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set placement_growth 1.10
+set spine_utilization 0.60
+set sram_halo 2.16
+set sram_area [expr {4 * ($offset_width + $sram_halo) * ($offset_height + 2 * $sram_halo) \
+  + 2 * ($lateral_width + $sram_halo) * ($lateral_height + 2 * $sram_halo)}]
+set spine_width [expr {$die_width - 2 * $core_inset_x}]
+set spine_height [expr {max(100.0, ($cell_area * $placement_growth / $spine_utilization + $sram_area) / $spine_width)}]
+puts [format "cell area with scan flops %.1f um2, spine %.1f um for %.0f%% utilization" \
+  $cell_area $spine_height [expr {100 * $spine_utilization}]]
 
 set south_y [grid_ceil $margin_y $row_pair]
 set spine_bottom [expr {$south_y + $group_height}]
@@ -75,7 +100,6 @@ foreach {name x y orientation} $placements {
 # towards the spine centre, and the origins are on the 48 nm grid of the M4 pin tracks. A column
 # of rows between them and the die edge holds the link's port buffers.
 set track_y 0.048
-set sram_halo 2.16
 set link_column 6.48
 set core [[ord::get_db_block] getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]

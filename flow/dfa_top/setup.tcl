@@ -62,5 +62,12 @@ set scan_chains {
   {scan_in[6] scan_out[6] ring_clk}
 }
 
+# placement
+# The placer's own timing repair took over 30 minutes a call on the top, where the long spine nets
+# need buffers at every overflow step, so the top is placed for wire length and routability and
+# repaired after placement.
+set placement_fanout_limit 64
+set placement_timing_driven 0
+
 set flow_sdc [file join $root constraints dfa_top_flow.sdc]
 set view_sdc [file join $root constraints dfa_top_func.sdc]

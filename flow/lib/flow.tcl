@@ -582,7 +582,28 @@ proc report_functional {stage} {
 
 # One round of repair on extracted wires of a routed block. Unchanged cells are locked, so that
 # only new and resized cells move, and only the nets whose pins changed are routed again.
-proc repair_routed {setup_margin hold_margin} {
+# A macro clock pin on a leaf net of the register tree shares its driver with the flops, and its
+# wire from the driver slows the edge at the pin. Each gets a buffer of its own next to the pin,
+# on the side that faces away from the macro. Returns the buffers' names.
+proc buffer_macro_clocks {master pin buffer distance} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set names {}
+  foreach inst [find_insts $master] {
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set side [expr {$x > $centre ? 1 : -1}]
+    set location [list [expr {$x / double($dbu) + $side * $distance}] [expr {$y / double($dbu)}]]
+    set name ${master}_clock_[llength $names]
+    insert_buffer -buffer_cell $buffer -load_pins [list [get_pins [$inst getName]/$pin]] -location $location \
+      -buffer_name ${name}_buffer -net_name ${name}_net
+    lappend names ${name}_buffer
+  }
+  return $names
+}
+
+proc repair_routed {setup_margin hold_margin {edits {}}} {
   global platform_dir build_dir top_routing_layer
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
@@ -595,8 +616,10 @@ proc repair_routed {setup_margin hold_margin} {
       $inst setPlacementStatus LOCKED
     }
   }
+  set pins_before [net_pins]
 
   global_route -start_incremental
+  uplevel #0 $edits
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -618,6 +641,19 @@ proc repair_routed {setup_margin hold_margin} {
       }
     }
   }
+  # A cloned or split driver leaves its old net with fewer loads while every cell on it stays in
+  # place, so nets are also compared by their pins.
+  set pins_after [net_pins]
+  dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
   puts "eco: $touched nets unrouted"
 
   # The routed wires take their tracks from the incremental global route, which can leave a tile
@@ -630,6 +666,20 @@ proc repair_routed {setup_margin hold_margin} {
   }
   global_connect
   return $touched
+}
+
+# the pins of every signal net, by net name
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [concat \
+      [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  return $pins
 }
 
 # extracted parasitics, one file read for each corner

@@ -10,7 +10,24 @@ global_connect
 set wide [wide_nets 64]
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.70
+# The placer's timing repair builds a Steiner tree and updates delays for each buffer it adds,
+# which on the top's wide nets (scan enable, resets, the link buses) ran for over 40 minutes, so
+# nets wider than the limit are held until the rebuffering after placement.
+set held_nets {}
+if {$placement_fanout_limit > 0} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $placement_fanout_limit} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "[llength $held_nets] nets over $placement_fanout_limit sinks held through placement repair"
+}
+set placement_options {-routability_driven -density 0.70}
+if {$placement_timing_driven} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 [get_lib_pins */[cell_name TIELOx1 $main_vt]/L]
 repair_tie_fanout -separation 2 [get_lib_pins */[cell_name TIEHIx1 $main_vt]/H]
@@ -28,6 +45,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell [cell_name BUFx4f $main_vt]
 estimate_parasitics -placement
 repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 rebuffer_wide_nets $wide
 detailed_placement
 global_connect
