@@ -68,6 +68,36 @@ something. Times are from the machine of the run, on eight threads.
      - n/a
      - n/a
      - top 3 survivors, partition 25 of 30 caught
+   * - r06
+     - dfa_group
+     - 36d0940
+     - routed, written to GDS
+     - -8.6 at SS, extracted, flow constraints
+     - -179
+     - +14.3 at FF
+     - none at global route
+     - none in the router
+     - 54.0% of rows after placement, 100.386 x 177.120 um die, 45,124 cells
+   * - r07
+     - dfa_top
+     - 36d0940
+     - placement trials, stopped in the placer's repair
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 60,717 cells synthesized, 222.840 x 499.500 um die
+   * - r08
+     - dfa_group
+     - this commit
+     - sign-off, every check
+     - +12.5 at SS (func)
+     - 0
+     - +14.3 at FF
+     - n/a
+     - none
+     - IR 0.11%, LVS clean
 
 Records
 -------
@@ -77,3 +107,6 @@ Records
 * r03, four-state reset check of the top: r03-reset-x.rst
 * r04, partition outline for 54% at the checked placement: r04-group-checked-placement.rst
 * r05, mutants at both levels: r05-mutants.rst
+* r06, partition routed on the 100 um outline: r06-group-routed.rst
+* r07, the placer's timing repair on the top: r07-top-placement-repair.rst
+* r08, sign-off of the partition: r08-group-signoff.rst

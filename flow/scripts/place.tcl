@@ -10,19 +10,6 @@ global_connect
 set wide [wide_nets 64]
 
 # global placement
-# The placer's timing repair builds a Steiner tree and updates delays for each buffer it adds,
-# which on the top's wide nets (scan enable, resets, the link buses) ran for over 40 minutes, so
-# nets wider than the limit are held until the rebuffering after placement.
-set held_nets {}
-if {$placement_fanout_limit > 0} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $placement_fanout_limit} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  puts "[llength $held_nets] nets over $placement_fanout_limit sinks held through placement repair"
-}
 set placement_options {-routability_driven -density 0.70}
 if {$placement_timing_driven} {
   lappend placement_options -timing_driven
@@ -44,6 +31,21 @@ estimate_parasitics -placement
 # electrical repair
 buffer_ports -inputs -outputs -buffer_cell [cell_name BUFx4f $main_vt]
 estimate_parasitics -placement
+# Repair builds a Steiner tree and updates delays for each buffer it adds. Inside the timing-driven
+# placer it ran for over 40 minutes on the top's wide nets (scan enable, resets, the link buses), so
+# nets wider than the limit are held through it and rebuilt by timing after it. Tie nets are split
+# by their own repair.
+set held_nets {}
+if {$placement_fanout_limit > 0} {
+  foreach net [[ord::get_db_block] getNets] {
+    set tied [lsearch -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] TIE*]
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $placement_fanout_limit && $tied < 0} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "[llength $held_nets] nets over $placement_fanout_limit sinks held through repair"
+}
 repair_design
 foreach net $held_nets {
   $net setDoNotTouch 0
