@@ -1027,6 +1027,12 @@ the gap across (212 um) and two partitions and the spine down (452 um), with
 the rest as margin. The outline follows from 54% partition utilization at the
 first placed netlist and is fixed at RTL freeze.
 
+The implemented partition is 100.386 um by 177.120 um, at 54.0% of its
+rows after placement. The spine height follows from the top's cell area at
+60% utilization of the spine, which gives 124.7 um for the current netlist
+and a die of 222.840 um by 499.500 um (111,309 um2). RTL freeze is not
+declared yet, because the top has not been placed and routed.
+
 .. list-table::
    :header-rows: 1
 

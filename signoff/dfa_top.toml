@@ -76,8 +76,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are added in the layout, and functional mode holds scan_en low"
 
-# bumps of the 222.072 x 473.040 um outline, from reports/bump_sources.txt of the pdn step
+# bumps of the 222.840 x 499.500 um outline, from reports/bump_sources.txt of the pdn step
 [power]
 macro_mw.fakeram7_64x256 = 1.0
-sources.VDD = [["M9", 33.536, 26.520], ["M9", 33.536, 36.520], ["M9", 33.536, 46.520], ["M9", 43.536, 26.520], ["M9", 43.536, 36.520], ["M9", 43.536, 46.520], ["M9", 33.536, 126.520], ["M9", 33.536, 136.520], ["M9", 33.536, 146.520], ["M9", 43.536, 126.520], ["M9", 43.536, 136.520], ["M9", 43.536, 146.520], ["M9", 33.536, 226.520], ["M9", 33.536, 236.520], ["M9", 33.536, 246.520], ["M9", 43.536, 226.520], ["M9", 43.536, 236.520], ["M9", 43.536, 246.520], ["M9", 33.536, 326.520], ["M9", 33.536, 336.520], ["M9", 33.536, 346.520], ["M9", 43.536, 326.520], ["M9", 43.536, 336.520], ["M9", 43.536, 346.520], ["M9", 33.536, 426.520], ["M9", 33.536, 436.520], ["M9", 33.536, 446.520], ["M9", 43.536, 426.520], ["M9", 43.536, 436.520], ["M9", 43.536, 446.520], ["M9", 83.536, 76.520], ["M9", 83.536, 86.520], ["M9", 83.536, 96.520], ["M9", 93.536, 76.520], ["M9", 93.536, 86.520], ["M9", 93.536, 96.520], ["M9", 83.536, 176.520], ["M9", 83.536, 186.520], ["M9", 83.536, 196.520], ["M9", 93.536, 176.520], ["M9", 93.536, 186.520], ["M9", 93.536, 196.520], ["M9", 83.536, 276.520], ["M9", 83.536, 286.520], ["M9", 83.536, 296.520], ["M9", 93.536, 276.520], ["M9", 93.536, 286.520], ["M9", 93.536, 296.520], ["M9", 83.536, 376.520], ["M9", 83.536, 386.520], ["M9", 83.536, 396.520], ["M9", 93.536, 376.520], ["M9", 93.536, 386.520], ["M9", 93.536, 396.520], ["M9", 133.536, 26.520], ["M9", 133.536, 36.520], ["M9", 133.536, 46.520], ["M9", 143.536, 26.520], ["M9", 143.536, 36.520], ["M9", 143.536, 46.520], ["M9", 133.536, 126.520], ["M9", 133.536, 136.520], ["M9", 133.536, 146.520], ["M9", 143.536, 126.520], ["M9", 143.536, 136.520], ["M9", 143.536, 146.520], ["M9", 133.536, 226.520], ["M9", 133.536, 236.520], ["M9", 133.536, 246.520], ["M9", 143.536, 226.520], ["M9", 143.536, 236.520], ["M9", 143.536, 246.520], ["M9", 133.536, 326.520], ["M9", 133.536, 336.520], ["M9", 133.536, 346.520], ["M9", 143.536, 326.520], ["M9", 143.536, 336.520], ["M9", 143.536, 346.520], ["M9", 133.536, 426.520], ["M9", 133.536, 436.520], ["M9", 133.536, 446.520], ["M9", 143.536, 426.520], ["M9", 143.536, 436.520], ["M9", 143.536, 446.520], ["M9", 183.536, 76.520], ["M9", 183.536, 86.520], ["M9", 183.536, 96.520], ["M9", 193.536, 76.520], ["M9", 193.536, 86.520], ["M9", 193.536, 96.520], ["M9", 183.536, 176.520], ["M9", 183.536, 186.520], ["M9", 183.536, 196.520], ["M9", 193.536, 176.520], ["M9", 193.536, 186.520], ["M9", 193.536, 196.520], ["M9", 183.536, 276.520], ["M9", 183.536, 286.520], ["M9", 183.536, 296.520], ["M9", 193.536, 276.520], ["M9", 193.536, 286.520], ["M9", 193.536, 296.520], ["M9", 183.536, 376.520], ["M9", 183.536, 386.520], ["M9", 183.536, 396.520], ["M9", 193.536, 376.520], ["M9", 193.536, 386.520], ["M9", 193.536, 396.520]]
-sources.VSS = [["M9", 28.536, 76.520], ["M9", 28.536, 86.520], ["M9", 28.536, 96.520], ["M9", 38.536, 76.520], ["M9", 38.536, 86.520], ["M9", 38.536, 96.520], ["M9", 28.536, 176.520], ["M9", 28.536, 186.520], ["M9", 28.536, 196.520], ["M9", 38.536, 176.520], ["M9", 38.536, 186.520], ["M9", 38.536, 196.520], ["M9", 28.536, 276.520], ["M9", 28.536, 286.520], ["M9", 28.536, 296.520], ["M9", 38.536, 276.520], ["M9", 38.536, 286.520], ["M9", 38.536, 296.520], ["M9", 28.536, 376.520], ["M9", 28.536, 386.520], ["M9", 28.536, 396.520], ["M9", 38.536, 376.520], ["M9", 38.536, 386.520], ["M9", 38.536, 396.520], ["M9", 78.536, 26.520], ["M9", 78.536, 36.520], ["M9", 78.536, 46.520], ["M9", 88.536, 26.520], ["M9", 88.536, 36.520], ["M9", 88.536, 46.520], ["M9", 78.536, 126.520], ["M9", 78.536, 136.520], ["M9", 78.536, 146.520], ["M9", 88.536, 126.520], ["M9", 88.536, 136.520], ["M9", 88.536, 146.520], ["M9", 78.536, 226.520], ["M9", 78.536, 236.520], ["M9", 78.536, 246.520], ["M9", 88.536, 226.520], ["M9", 88.536, 236.520], ["M9", 88.536, 246.520], ["M9", 78.536, 326.520], ["M9", 78.536, 336.520], ["M9", 78.536, 346.520], ["M9", 88.536, 326.520], ["M9", 88.536, 336.520], ["M9", 88.536, 346.520], ["M9", 78.536, 426.520], ["M9", 78.536, 436.520], ["M9", 78.536, 446.520], ["M9", 88.536, 426.520], ["M9", 88.536, 436.520], ["M9", 88.536, 446.520], ["M9", 128.536, 76.520], ["M9", 128.536, 86.520], ["M9", 128.536, 96.520], ["M9", 138.536, 76.520], ["M9", 138.536, 86.520], ["M9", 138.536, 96.520], ["M9", 128.536, 176.520], ["M9", 128.536, 186.520], ["M9", 128.536, 196.520], ["M9", 138.536, 176.520], ["M9", 138.536, 186.520], ["M9", 138.536, 196.520], ["M9", 128.536, 276.520], ["M9", 128.536, 286.520], ["M9", 128.536, 296.520], ["M9", 138.536, 276.520], ["M9", 138.536, 286.520], ["M9", 138.536, 296.520], ["M9", 128.536, 376.520], ["M9", 128.536, 386.520], ["M9", 128.536, 396.520], ["M9", 138.536, 376.520], ["M9", 138.536, 386.520], ["M9", 138.536, 396.520], ["M9", 178.536, 26.520], ["M9", 178.536, 36.520], ["M9", 178.536, 46.520], ["M9", 188.536, 26.520], ["M9", 188.536, 36.520], ["M9", 188.536, 46.520], ["M9", 178.536, 126.520], ["M9", 178.536, 136.520], ["M9", 178.536, 146.520], ["M9", 188.536, 126.520], ["M9", 188.536, 136.520], ["M9", 188.536, 146.520], ["M9", 178.536, 226.520], ["M9", 178.536, 236.520], ["M9", 178.536, 246.520], ["M9", 188.536, 226.520], ["M9", 188.536, 236.520], ["M9", 188.536, 246.520], ["M9", 178.536, 326.520], ["M9", 178.536, 336.520], ["M9", 178.536, 346.520], ["M9", 188.536, 326.520], ["M9", 188.536, 336.520], ["M9", 188.536, 346.520], ["M9", 178.536, 426.520], ["M9", 178.536, 436.520], ["M9", 178.536, 446.520], ["M9", 188.536, 426.520], ["M9", 188.536, 436.520], ["M9", 188.536, 446.520]]
+sources.VDD = [["M9", 33.920, 39.750], ["M9", 33.920, 49.750], ["M9", 33.920, 59.750], ["M9", 43.920, 39.750], ["M9", 43.920, 49.750], ["M9", 43.920, 59.750], ["M9", 33.920, 139.750], ["M9", 33.920, 149.750], ["M9", 33.920, 159.750], ["M9", 43.920, 139.750], ["M9", 43.920, 149.750], ["M9", 43.920, 159.750], ["M9", 33.920, 239.750], ["M9", 33.920, 249.750], ["M9", 33.920, 259.750], ["M9", 43.920, 239.750], ["M9", 43.920, 249.750], ["M9", 43.920, 259.750], ["M9", 33.920, 339.750], ["M9", 33.920, 349.750], ["M9", 33.920, 359.750], ["M9", 43.920, 339.750], ["M9", 43.920, 349.750], ["M9", 43.920, 359.750], ["M9", 33.920, 439.750], ["M9", 33.920, 449.750], ["M9", 33.920, 459.750], ["M9", 43.920, 439.750], ["M9", 43.920, 449.750], ["M9", 43.920, 459.750], ["M9", 83.920, 89.750], ["M9", 83.920, 99.750], ["M9", 83.920, 109.750], ["M9", 93.920, 89.750], ["M9", 93.920, 99.750], ["M9", 93.920, 109.750], ["M9", 83.920, 189.750], ["M9", 83.920, 199.750], ["M9", 83.920, 209.750], ["M9", 93.920, 189.750], ["M9", 93.920, 199.750], ["M9", 93.920, 209.750], ["M9", 83.920, 289.750], ["M9", 83.920, 299.750], ["M9", 83.920, 309.750], ["M9", 93.920, 289.750], ["M9", 93.920, 299.750], ["M9", 93.920, 309.750], ["M9", 83.920, 389.750], ["M9", 83.920, 399.750], ["M9", 83.920, 409.750], ["M9", 93.920, 389.750], ["M9", 93.920, 399.750], ["M9", 93.920, 409.750], ["M9", 133.920, 39.750], ["M9", 133.920, 49.750], ["M9", 133.920, 59.750], ["M9", 143.920, 39.750], ["M9", 143.920, 49.750], ["M9", 143.920, 59.750], ["M9", 133.920, 139.750], ["M9", 133.920, 149.750], ["M9", 133.920, 159.750], ["M9", 143.920, 139.750], ["M9", 143.920, 149.750], ["M9", 143.920, 159.750], ["M9", 133.920, 239.750], ["M9", 133.920, 249.750], ["M9", 133.920, 259.750], ["M9", 143.920, 239.750], ["M9", 143.920, 249.750], ["M9", 143.920, 259.750], ["M9", 133.920, 339.750], ["M9", 133.920, 349.750], ["M9", 133.920, 359.750], ["M9", 143.920, 339.750], ["M9", 143.920, 349.750], ["M9", 143.920, 359.750], ["M9", 133.920, 439.750], ["M9", 133.920, 449.750], ["M9", 133.920, 459.750], ["M9", 143.920, 439.750], ["M9", 143.920, 449.750], ["M9", 143.920, 459.750], ["M9", 183.920, 89.750], ["M9", 183.920, 99.750], ["M9", 183.920, 109.750], ["M9", 193.920, 89.750], ["M9", 193.920, 99.750], ["M9", 193.920, 109.750], ["M9", 183.920, 189.750], ["M9", 183.920, 199.750], ["M9", 183.920, 209.750], ["M9", 193.920, 189.750], ["M9", 193.920, 199.750], ["M9", 193.920, 209.750], ["M9", 183.920, 289.750], ["M9", 183.920, 299.750], ["M9", 183.920, 309.750], ["M9", 193.920, 289.750], ["M9", 193.920, 299.750], ["M9", 193.920, 309.750], ["M9", 183.920, 389.750], ["M9", 183.920, 399.750], ["M9", 183.920, 409.750], ["M9", 193.920, 389.750], ["M9", 193.920, 399.750], ["M9", 193.920, 409.750]]
+sources.VSS = [["M9", 28.920, 89.750], ["M9", 28.920, 99.750], ["M9", 28.920, 109.750], ["M9", 38.920, 89.750], ["M9", 38.920, 99.750], ["M9", 38.920, 109.750], ["M9", 28.920, 189.750], ["M9", 28.920, 199.750], ["M9", 28.920, 209.750], ["M9", 38.920, 189.750], ["M9", 38.920, 199.750], ["M9", 38.920, 209.750], ["M9", 28.920, 289.750], ["M9", 28.920, 299.750], ["M9", 28.920, 309.750], ["M9", 38.920, 289.750], ["M9", 38.920, 299.750], ["M9", 38.920, 309.750], ["M9", 28.920, 389.750], ["M9", 28.920, 399.750], ["M9", 28.920, 409.750], ["M9", 38.920, 389.750], ["M9", 38.920, 399.750], ["M9", 38.920, 409.750], ["M9", 78.920, 39.750], ["M9", 78.920, 49.750], ["M9", 78.920, 59.750], ["M9", 88.920, 39.750], ["M9", 88.920, 49.750], ["M9", 88.920, 59.750], ["M9", 78.920, 139.750], ["M9", 78.920, 149.750], ["M9", 78.920, 159.750], ["M9", 88.920, 139.750], ["M9", 88.920, 149.750], ["M9", 88.920, 159.750], ["M9", 78.920, 239.750], ["M9", 78.920, 249.750], ["M9", 78.920, 259.750], ["M9", 88.920, 239.750], ["M9", 88.920, 249.750], ["M9", 88.920, 259.750], ["M9", 78.920, 339.750], ["M9", 78.920, 349.750], ["M9", 78.920, 359.750], ["M9", 88.920, 339.750], ["M9", 88.920, 349.750], ["M9", 88.920, 359.750], ["M9", 78.920, 439.750], ["M9", 78.920, 449.750], ["M9", 78.920, 459.750], ["M9", 88.920, 439.750], ["M9", 88.920, 449.750], ["M9", 88.920, 459.750], ["M9", 128.920, 89.750], ["M9", 128.920, 99.750], ["M9", 128.920, 109.750], ["M9", 138.920, 89.750], ["M9", 138.920, 99.750], ["M9", 138.920, 109.750], ["M9", 128.920, 189.750], ["M9", 128.920, 199.750], ["M9", 128.920, 209.750], ["M9", 138.920, 189.750], ["M9", 138.920, 199.750], ["M9", 138.920, 209.750], ["M9", 128.920, 289.750], ["M9", 128.920, 299.750], ["M9", 128.920, 309.750], ["M9", 138.920, 289.750], ["M9", 138.920, 299.750], ["M9", 138.920, 309.750], ["M9", 128.920, 389.750], ["M9", 128.920, 399.750], ["M9", 128.920, 409.750], ["M9", 138.920, 389.750], ["M9", 138.920, 399.750], ["M9", 138.920, 409.750], ["M9", 178.920, 39.750], ["M9", 178.920, 49.750], ["M9", 178.920, 59.750], ["M9", 188.920, 39.750], ["M9", 188.920, 49.750], ["M9", 188.920, 59.750], ["M9", 178.920, 139.750], ["M9", 178.920, 149.750], ["M9", 178.920, 159.750], ["M9", 188.920, 139.750], ["M9", 188.920, 149.750], ["M9", 188.920, 159.750], ["M9", 178.920, 239.750], ["M9", 178.920, 249.750], ["M9", 178.920, 259.750], ["M9", 188.920, 239.750], ["M9", 188.920, 249.750], ["M9", 188.920, 259.750], ["M9", 178.920, 339.750], ["M9", 178.920, 349.750], ["M9", 178.920, 359.750], ["M9", 188.920, 339.750], ["M9", 188.920, 349.750], ["M9", 188.920, 359.750], ["M9", 178.920, 439.750], ["M9", 178.920, 449.750], ["M9", 178.920, 459.750], ["M9", 188.920, 439.750], ["M9", 188.920, 449.750], ["M9", 188.920, 459.750]]
