@@ -81,7 +81,7 @@ something. Times are from the machine of the run, on eight threads.
    * - r07
      - dfa_top
      - 36d0940
-     - placement trials, stopped in the placer's repair
+     - global placement; the repair after it was stopped
      - not measured
      - not measured
      - not run
@@ -90,8 +90,8 @@ something. Times are from the machine of the run, on eight threads.
      - 60,717 cells synthesized, 222.840 x 499.500 um die
    * - r08
      - dfa_group
-     - this commit
-     - sign-off, every check
+     - 495051c
+     - sign-off, every check, SIGNOFF PASS on the third run
      - +12.5 at SS (func)
      - 0
      - +14.3 at FF

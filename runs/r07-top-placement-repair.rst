@@ -43,7 +43,9 @@ for each buffer it added.
      - 60,717 cells
      - placement for wire length and routability, nets over 64 sinks held
        through the repair after placement
-     - see the run table
+     - global placement in about 10 minutes; the repair after placement
+       (83 nets held) had not finished its first iteration after 48
+       minutes and was stopped
 
 The partition, at 36,600 cells on a 100 um outline, places with the
 placer's timing repair in about ten minutes, so it keeps it. The top is
@@ -52,3 +54,17 @@ Nets wider than 64 sinks are held through the repair after placement as
 well, and rebuilt by timing afterwards, as before. The held nets are
 marked in the database rather than by name, because the timer's net
 lookup did not find 127 of the names with escaped brackets in attempt 2.
+
+In attempt 4 the outline came from the routed partition's views
+(100.386 um wide): a spine of 124.7 um and a die of 222.840 x 499.500 um,
+with 11.988 um between the partitions of a row. Stack samples of the
+stopped repair again showed Steiner trees and parasitic reduction for each
+repaired net. The picture of the globally placed top
+(runs/dfa_top_global_place.png, drawn by flow/scripts/picture.py from the
+DEF of 3_1_global_place.odb) suggests a cause, which was not confirmed: the stream pins sit on the north
+edge and the link pins on the east and west edges, so 1,778 port buffers
+drive nets of up to 180 um down over the north partitions to the spine,
+and each one would be a long tree to buffer. The next step is to place the port
+buffers at the partition edge with fixed locations before repair, or to
+pre-buffer those nets along their route on M7, and to judge the result at
+placement before the clock tree.
