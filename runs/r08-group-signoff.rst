@@ -71,3 +71,10 @@ check-clock-tree check-flat-timing CHECK_LEVELS=dfa_group``) passed: one
 chain of 3,999 flops shifted over 8,062 cycles, SLVT 1.5% of 45,124 cells,
 no clock-path slew limit broken, and flat setup and hold WNS of +12.5 and
 +14.3 ps, equal to the sign-off run's.
+
+The IR maps of the third run (``make check-ir-maps CHECK_LEVELS=dfa_group``,
+which reads the run's ir folder) put the worst drop at 0.78 mV (0.112%) on
+VDD and 0.72 mV (0.103%) on VSS, both at about (33.1, 130) um, against the
+partition's share of 0.5%. The maps are runs/dfa_group_ir_VDD.png and
+runs/dfa_group_ir_VSS.png, drawn by checks/ir_maps.py. They carry no
+bumps, because the top has no DEF yet.
