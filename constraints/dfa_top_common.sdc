@@ -73,3 +73,9 @@ set_input_delay {*}$ring_outside -max 200 [get_ports {scan_in[6]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[6]}]
 set_output_delay {*}$ring_outside -max 200 [get_ports {scan_out[6]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[6]}]
+
+# reset pins
+# Both are asynchronous, so their delay of 0 only gives the timer a start point; the bound
+# of one core period above is what constrains them.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]

@@ -70,6 +70,29 @@ lef = "build/dfa_group/dfa_group.lef"
 gds = "build/dfa_group/6_final.gds"
 lib = { slow = "build/dfa_group/dfa_group_slow.lib", typical = "build/dfa_group/dfa_group_typical.lib", fast = "build/dfa_group/dfa_group_fast.lib" }
 
+# clock-domain crossings, as the specification's sections Settings transfer and Clocks and resets give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_ring.u_settings_sender.settings_request", "u_core.u_frame_control.status", "u_settings_core.settings_acknowledge", "u_settings_core.settings_want"]
+reason = "four-phase settings request and acknowledge, the core's request for a copy, and the STATUS bits read by the ring, each through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_ring.u_settings_sender.held_clear", "u_control_ring.u_settings_sender.held_zero_point", "u_control_ring.u_settings_sender.held_strips", "u_control_ring.u_settings_sender.held_shift", "u_control_ring.u_settings_sender.held_scale", "u_control_ring.u_settings_sender.held_row_pairs"]
+reason = "the held settings set is loaded a ring cycle before the request rises and stays still until the acknowledge returns; the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second", "u_stream_reset_sync.u_sync.stage_first", "u_stream_reset_sync.u_sync.stage_second"]
+reason = "the core reset pin asserts at once and is released through the two reset synchronizers of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage_first", "u_ring_reset_sync.stage_second"]
+reason = "the ring reset pin asserts at once and is released through the ring domain's reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -63,11 +63,25 @@ set scan_chains {
 }
 
 # placement
-# The placer's own timing repair took over 30 minutes a call on the top, where the long spine nets
-# need buffers at every overflow step, so the top is placed for wire length and routability and
-# repaired after placement.
+# The placer's own timing repair took over 30 minutes a call on the top (run r07): every load it
+# resized on the 15,700-sink scan enable made the timer reduce that net's whole tree again. The top
+# is placed for wire length and routability, and its nets over 64 sinks are rebuilt by timing
+# before the repair after placement.
 set placement_fanout_limit 64
 set placement_timing_driven 0
+
+# Each setup repair is bounded, because on the top's first pass thousands of endpoints fail by
+# hundreds of picoseconds and the repair ground on for over 20 minutes without gain (run r09).
+set repair_setup_options {-repair_tns 10 -max_iterations 1500}
+
+# routing
+# Signals route from M2 to M7, over the partitions on M7 only, and M8 and M9 carry the supply mesh
+# to the bumps. Detailed routing starts only from a nearly met design.
+set top_routing_layer M7
+# The first pass of the top is routed however far its timing is from met, so that the layout's
+# other sign-off results are known while the timing is closed (run r09).
+set route_setup_gate_ps -1000
+set route_hold_margin_ps 25
 
 set flow_sdc [file join $root constraints dfa_top_flow.sdc]
 set view_sdc [file join $root constraints dfa_top_func.sdc]

@@ -4,6 +4,8 @@ source [file join $flow_dir lib asap7.tcl]
 proc open_block {block} {
   global flow_dir block_dir
   set block_dir [file join $flow_dir $block]
+  # options a block's setup may add to every setup repair, such as limits on its effort
+  set ::repair_setup_options {}
   uplevel #0 [list source [file join $block_dir setup.tcl]]
   file mkdir [file join $::build_dir reports]
   set threads 8

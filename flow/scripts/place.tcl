@@ -31,26 +31,30 @@ estimate_parasitics -placement
 # electrical repair
 buffer_ports -inputs -outputs -buffer_cell [cell_name BUFx4f $main_vt]
 estimate_parasitics -placement
-# Repair builds a Steiner tree and updates delays for each buffer it adds. Inside the timing-driven
-# placer it ran for over 40 minutes on the top's wide nets (scan enable, resets, the link buses), so
-# nets wider than the limit are held through it and rebuilt by timing after it. Tie nets are split
-# by their own repair.
-set held_nets {}
+# Repair builds a Steiner tree and updates delays for each buffer it adds, and every load it resizes
+# on a wide net makes the timer reduce that net's whole tree again. On the top, with 15,700 scan
+# enable loads, the repair had not finished its first pass after 48 minutes (run r07). Blocks with a
+# fanout limit therefore have their wide nets rebuilt by timing first (about two minutes on the
+# top, run r09) and are then placed again, timing-driven, from the start: the placer's repair is
+# quick once no net is wide, and the top's placed slack went from -1,244 ps for wire length alone
+# to -335 ps (run r09). The other blocks rebuild their wide nets after the repair. Tie nets are
+# split by their own repair.
 if {$placement_fanout_limit > 0} {
-  foreach net [[ord::get_db_block] getNets] {
-    set tied [lsearch -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] TIE*]
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > $placement_fanout_limit && $tied < 0} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
+  rebuffer_wide_nets $wide
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setPlacementStatus NONE
     }
   }
-  puts "[llength $held_nets] nets over $placement_fanout_limit sinks held through repair"
+  global_placement -timing_driven {*}$placement_options
+  save_stage 3_2_timing_place
+  estimate_parasitics -placement
+  repair_design
+} else {
+  repair_design
+  rebuffer_wide_nets $wide
 }
-repair_design
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-rebuffer_wide_nets $wide
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -69,10 +73,10 @@ if {[info exists ::env(STOP_AFTER_CHECKS)]} {
 # timing repair
 # Only the fast flavours that the Vt plan allows are free, and SLVT is held back until LVT is spent.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose {*}$repair_setup_options
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [dont_use_cells]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}$repair_setup_options
 detailed_placement
 optimize_mirroring
 check_legal 3_place
