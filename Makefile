@@ -119,6 +119,9 @@ TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := $(wildcard constraints/dfa_top_*.sdc)
 TOP_VIEWS := $(GROUP)/dfa_group.lef $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_group_typical.lib $(GROUP)/dfa_group_fast.lib
 TOP_RUN = cd $(TOP) && BLOCK=dfa_top
+# The top's routing is the longest stage and runs alone, so it takes all but one core of the
+# 15-core machine; the thread count is part of its hash, so a rerun repeats it exactly.
+TOP_ROUTE_THREADS ?= 14
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
@@ -131,7 +134,7 @@ $(TOP)/hash/place: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/hash/cts: $(TOP)/3_place.odb FORCE
 	$(call content_hash,$(TOP)/3_place.odb flow/scripts/cts.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock.tcl $(TOP_SDC),$(THREADS))
 $(TOP)/hash/route: $(TOP)/4_cts.odb FORCE
-	$(call content_hash,$(TOP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(THREADS))
+	$(call content_hash,$(TOP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
 $(TOP)/hash/final: $(TOP)/5_route.odb FORCE
 	$(call content_hash,$(TOP)/5_route.odb flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_SDC),$(THREADS))
 
@@ -150,7 +153,7 @@ $(TOP)/4_cts.odb: $(TOP)/hash/cts
 	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/cts.tcl > logs/4_cts.log 2>&1
 
 $(TOP)/5_route.odb: $(TOP)/hash/route
-	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/route.tcl > logs/5_route.log 2>&1
+	$(TOP_RUN) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/route.tcl > logs/5_route.log 2>&1
 
 $(TOP)/6_final.odb: $(TOP)/hash/final
 	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/finish.tcl > logs/6_final.log 2>&1

@@ -99,6 +99,17 @@ something. Times are from the machine of the run, on eight threads.
      - none
      - IR 0.11%, LVS clean
 
+   * - r09
+     - dfa_top
+     - 7232342
+     - placement, timing-driven after the wide nets are buffered
+     - +10.5 at SS (flow and func)
+     - 0
+     - -65.9 at FF (before the clock tree)
+     - not run
+     - not run
+     - 63,002 cells placed, 7.4% LVT, no SLVT
+
 Records
 -------
 
@@ -110,3 +121,4 @@ Records
 * r06, partition routed on the 100 um outline: r06-group-routed.rst
 * r07, the placer's timing repair on the top: r07-top-placement-repair.rst
 * r08, sign-off of the partition: r08-group-signoff.rst
+* r09, the top placed with timing: r09-top-placement.rst

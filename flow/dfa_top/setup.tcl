@@ -85,3 +85,4 @@ set route_hold_margin_ps 25
 
 set flow_sdc [file join $root constraints dfa_top_flow.sdc]
 set view_sdc [file join $root constraints dfa_top_func.sdc]
+set func_sdc [file join $root constraints dfa_top_func.sdc]
