@@ -119,9 +119,9 @@ TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := $(wildcard constraints/dfa_top_*.sdc)
 TOP_VIEWS := $(GROUP)/dfa_group.lef $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_group_typical.lib $(GROUP)/dfa_group_fast.lib
 TOP_RUN = cd $(TOP) && BLOCK=dfa_top
-# The top's routing is the longest stage and runs alone, so it takes all but one core of the
-# 15-core machine; the thread count is part of its hash, so a rerun repeats it exactly.
-TOP_ROUTE_THREADS ?= 14
+# The top's routing is the longest stage; it runs on ten threads, which leaves room for a sign-off
+# run or the checks beside it. The thread count is part of its hash, so a rerun repeats it exactly.
+TOP_ROUTE_THREADS ?= 10
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 

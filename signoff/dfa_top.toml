@@ -70,6 +70,17 @@ lef = "build/dfa_group/dfa_group.lef"
 gds = "build/dfa_group/6_final.gds"
 lib = { slow = "build/dfa_group/dfa_group_slow.lib", typical = "build/dfa_group/dfa_group_typical.lib", fast = "build/dfa_group/dfa_group_fast.lib" }
 
+# reserved stream bits, as the interface's section Streams gives them
+[[allow]]
+what = "constant_output"
+names = ["fused_tuser[2]", "fused_tuser[3]", "fused_tuser[4]", "fused_tuser[5]", "fused_tuser[6]", "fused_tuser[7]"]
+reason = "TUSER bit 2 is 0 on the fused stream and bits 3 to 7 are reserved and sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["offset_tuser[3]", "offset_tuser[4]", "offset_tuser[5]", "offset_tuser[6]", "offset_tuser[7]", "feature_tuser[3]", "feature_tuser[4]", "feature_tuser[5]", "feature_tuser[6]", "feature_tuser[7]"]
+reason = "TUSER bits 3 to 7 are reserved and not checked on input"
+
 # clock-domain crossings, as the specification's sections Settings transfer and Clocks and resets give them
 [[crossing]]
 scheme = "synchroniser"
@@ -99,8 +110,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are added in the layout, and functional mode holds scan_en low"
 
-# bumps of the 222.840 x 499.500 um outline, from reports/bump_sources.txt of the pdn step
+# bumps of the 222.840 x 501.660 um outline, from reports/bump_sources.txt of the pdn step
 [power]
 macro_mw.fakeram7_64x256 = 1.0
-sources.VDD = [["M9", 33.920, 39.750], ["M9", 33.920, 49.750], ["M9", 33.920, 59.750], ["M9", 43.920, 39.750], ["M9", 43.920, 49.750], ["M9", 43.920, 59.750], ["M9", 33.920, 139.750], ["M9", 33.920, 149.750], ["M9", 33.920, 159.750], ["M9", 43.920, 139.750], ["M9", 43.920, 149.750], ["M9", 43.920, 159.750], ["M9", 33.920, 239.750], ["M9", 33.920, 249.750], ["M9", 33.920, 259.750], ["M9", 43.920, 239.750], ["M9", 43.920, 249.750], ["M9", 43.920, 259.750], ["M9", 33.920, 339.750], ["M9", 33.920, 349.750], ["M9", 33.920, 359.750], ["M9", 43.920, 339.750], ["M9", 43.920, 349.750], ["M9", 43.920, 359.750], ["M9", 33.920, 439.750], ["M9", 33.920, 449.750], ["M9", 33.920, 459.750], ["M9", 43.920, 439.750], ["M9", 43.920, 449.750], ["M9", 43.920, 459.750], ["M9", 83.920, 89.750], ["M9", 83.920, 99.750], ["M9", 83.920, 109.750], ["M9", 93.920, 89.750], ["M9", 93.920, 99.750], ["M9", 93.920, 109.750], ["M9", 83.920, 189.750], ["M9", 83.920, 199.750], ["M9", 83.920, 209.750], ["M9", 93.920, 189.750], ["M9", 93.920, 199.750], ["M9", 93.920, 209.750], ["M9", 83.920, 289.750], ["M9", 83.920, 299.750], ["M9", 83.920, 309.750], ["M9", 93.920, 289.750], ["M9", 93.920, 299.750], ["M9", 93.920, 309.750], ["M9", 83.920, 389.750], ["M9", 83.920, 399.750], ["M9", 83.920, 409.750], ["M9", 93.920, 389.750], ["M9", 93.920, 399.750], ["M9", 93.920, 409.750], ["M9", 133.920, 39.750], ["M9", 133.920, 49.750], ["M9", 133.920, 59.750], ["M9", 143.920, 39.750], ["M9", 143.920, 49.750], ["M9", 143.920, 59.750], ["M9", 133.920, 139.750], ["M9", 133.920, 149.750], ["M9", 133.920, 159.750], ["M9", 143.920, 139.750], ["M9", 143.920, 149.750], ["M9", 143.920, 159.750], ["M9", 133.920, 239.750], ["M9", 133.920, 249.750], ["M9", 133.920, 259.750], ["M9", 143.920, 239.750], ["M9", 143.920, 249.750], ["M9", 143.920, 259.750], ["M9", 133.920, 339.750], ["M9", 133.920, 349.750], ["M9", 133.920, 359.750], ["M9", 143.920, 339.750], ["M9", 143.920, 349.750], ["M9", 143.920, 359.750], ["M9", 133.920, 439.750], ["M9", 133.920, 449.750], ["M9", 133.920, 459.750], ["M9", 143.920, 439.750], ["M9", 143.920, 449.750], ["M9", 143.920, 459.750], ["M9", 183.920, 89.750], ["M9", 183.920, 99.750], ["M9", 183.920, 109.750], ["M9", 193.920, 89.750], ["M9", 193.920, 99.750], ["M9", 193.920, 109.750], ["M9", 183.920, 189.750], ["M9", 183.920, 199.750], ["M9", 183.920, 209.750], ["M9", 193.920, 189.750], ["M9", 193.920, 199.750], ["M9", 193.920, 209.750], ["M9", 183.920, 289.750], ["M9", 183.920, 299.750], ["M9", 183.920, 309.750], ["M9", 193.920, 289.750], ["M9", 193.920, 299.750], ["M9", 193.920, 309.750], ["M9", 183.920, 389.750], ["M9", 183.920, 399.750], ["M9", 183.920, 409.750], ["M9", 193.920, 389.750], ["M9", 193.920, 399.750], ["M9", 193.920, 409.750]]
-sources.VSS = [["M9", 28.920, 89.750], ["M9", 28.920, 99.750], ["M9", 28.920, 109.750], ["M9", 38.920, 89.750], ["M9", 38.920, 99.750], ["M9", 38.920, 109.750], ["M9", 28.920, 189.750], ["M9", 28.920, 199.750], ["M9", 28.920, 209.750], ["M9", 38.920, 189.750], ["M9", 38.920, 199.750], ["M9", 38.920, 209.750], ["M9", 28.920, 289.750], ["M9", 28.920, 299.750], ["M9", 28.920, 309.750], ["M9", 38.920, 289.750], ["M9", 38.920, 299.750], ["M9", 38.920, 309.750], ["M9", 28.920, 389.750], ["M9", 28.920, 399.750], ["M9", 28.920, 409.750], ["M9", 38.920, 389.750], ["M9", 38.920, 399.750], ["M9", 38.920, 409.750], ["M9", 78.920, 39.750], ["M9", 78.920, 49.750], ["M9", 78.920, 59.750], ["M9", 88.920, 39.750], ["M9", 88.920, 49.750], ["M9", 88.920, 59.750], ["M9", 78.920, 139.750], ["M9", 78.920, 149.750], ["M9", 78.920, 159.750], ["M9", 88.920, 139.750], ["M9", 88.920, 149.750], ["M9", 88.920, 159.750], ["M9", 78.920, 239.750], ["M9", 78.920, 249.750], ["M9", 78.920, 259.750], ["M9", 88.920, 239.750], ["M9", 88.920, 249.750], ["M9", 88.920, 259.750], ["M9", 78.920, 339.750], ["M9", 78.920, 349.750], ["M9", 78.920, 359.750], ["M9", 88.920, 339.750], ["M9", 88.920, 349.750], ["M9", 88.920, 359.750], ["M9", 78.920, 439.750], ["M9", 78.920, 449.750], ["M9", 78.920, 459.750], ["M9", 88.920, 439.750], ["M9", 88.920, 449.750], ["M9", 88.920, 459.750], ["M9", 128.920, 89.750], ["M9", 128.920, 99.750], ["M9", 128.920, 109.750], ["M9", 138.920, 89.750], ["M9", 138.920, 99.750], ["M9", 138.920, 109.750], ["M9", 128.920, 189.750], ["M9", 128.920, 199.750], ["M9", 128.920, 209.750], ["M9", 138.920, 189.750], ["M9", 138.920, 199.750], ["M9", 138.920, 209.750], ["M9", 128.920, 289.750], ["M9", 128.920, 299.750], ["M9", 128.920, 309.750], ["M9", 138.920, 289.750], ["M9", 138.920, 299.750], ["M9", 138.920, 309.750], ["M9", 128.920, 389.750], ["M9", 128.920, 399.750], ["M9", 128.920, 409.750], ["M9", 138.920, 389.750], ["M9", 138.920, 399.750], ["M9", 138.920, 409.750], ["M9", 178.920, 39.750], ["M9", 178.920, 49.750], ["M9", 178.920, 59.750], ["M9", 188.920, 39.750], ["M9", 188.920, 49.750], ["M9", 188.920, 59.750], ["M9", 178.920, 139.750], ["M9", 178.920, 149.750], ["M9", 178.920, 159.750], ["M9", 188.920, 139.750], ["M9", 188.920, 149.750], ["M9", 188.920, 159.750], ["M9", 178.920, 239.750], ["M9", 178.920, 249.750], ["M9", 178.920, 259.750], ["M9", 188.920, 239.750], ["M9", 188.920, 249.750], ["M9", 188.920, 259.750], ["M9", 178.920, 339.750], ["M9", 178.920, 349.750], ["M9", 178.920, 359.750], ["M9", 188.920, 339.750], ["M9", 188.920, 349.750], ["M9", 188.920, 359.750], ["M9", 178.920, 439.750], ["M9", 178.920, 449.750], ["M9", 178.920, 459.750], ["M9", 188.920, 439.750], ["M9", 188.920, 449.750], ["M9", 188.920, 459.750]]
+sources.VDD = [["M9", 33.920, 40.830], ["M9", 33.920, 50.830], ["M9", 33.920, 60.830], ["M9", 43.920, 40.830], ["M9", 43.920, 50.830], ["M9", 43.920, 60.830], ["M9", 33.920, 140.830], ["M9", 33.920, 150.830], ["M9", 33.920, 160.830], ["M9", 43.920, 140.830], ["M9", 43.920, 150.830], ["M9", 43.920, 160.830], ["M9", 33.920, 240.830], ["M9", 33.920, 250.830], ["M9", 33.920, 260.830], ["M9", 43.920, 240.830], ["M9", 43.920, 250.830], ["M9", 43.920, 260.830], ["M9", 33.920, 340.830], ["M9", 33.920, 350.830], ["M9", 33.920, 360.830], ["M9", 43.920, 340.830], ["M9", 43.920, 350.830], ["M9", 43.920, 360.830], ["M9", 33.920, 440.830], ["M9", 33.920, 450.830], ["M9", 33.920, 460.830], ["M9", 43.920, 440.830], ["M9", 43.920, 450.830], ["M9", 43.920, 460.830], ["M9", 83.920, 90.830], ["M9", 83.920, 100.830], ["M9", 83.920, 110.830], ["M9", 93.920, 90.830], ["M9", 93.920, 100.830], ["M9", 93.920, 110.830], ["M9", 83.920, 190.830], ["M9", 83.920, 200.830], ["M9", 83.920, 210.830], ["M9", 93.920, 190.830], ["M9", 93.920, 200.830], ["M9", 93.920, 210.830], ["M9", 83.920, 290.830], ["M9", 83.920, 300.830], ["M9", 83.920, 310.830], ["M9", 93.920, 290.830], ["M9", 93.920, 300.830], ["M9", 93.920, 310.830], ["M9", 83.920, 390.830], ["M9", 83.920, 400.830], ["M9", 83.920, 410.830], ["M9", 93.920, 390.830], ["M9", 93.920, 400.830], ["M9", 93.920, 410.830], ["M9", 133.920, 40.830], ["M9", 133.920, 50.830], ["M9", 133.920, 60.830], ["M9", 143.920, 40.830], ["M9", 143.920, 50.830], ["M9", 143.920, 60.830], ["M9", 133.920, 140.830], ["M9", 133.920, 150.830], ["M9", 133.920, 160.830], ["M9", 143.920, 140.830], ["M9", 143.920, 150.830], ["M9", 143.920, 160.830], ["M9", 133.920, 240.830], ["M9", 133.920, 250.830], ["M9", 133.920, 260.830], ["M9", 143.920, 240.830], ["M9", 143.920, 250.830], ["M9", 143.920, 260.830], ["M9", 133.920, 340.830], ["M9", 133.920, 350.830], ["M9", 133.920, 360.830], ["M9", 143.920, 340.830], ["M9", 143.920, 350.830], ["M9", 143.920, 360.830], ["M9", 133.920, 440.830], ["M9", 133.920, 450.830], ["M9", 133.920, 460.830], ["M9", 143.920, 440.830], ["M9", 143.920, 450.830], ["M9", 143.920, 460.830], ["M9", 183.920, 90.830], ["M9", 183.920, 100.830], ["M9", 183.920, 110.830], ["M9", 193.920, 90.830], ["M9", 193.920, 100.830], ["M9", 193.920, 110.830], ["M9", 183.920, 190.830], ["M9", 183.920, 200.830], ["M9", 183.920, 210.830], ["M9", 193.920, 190.830], ["M9", 193.920, 200.830], ["M9", 193.920, 210.830], ["M9", 183.920, 290.830], ["M9", 183.920, 300.830], ["M9", 183.920, 310.830], ["M9", 193.920, 290.830], ["M9", 193.920, 300.830], ["M9", 193.920, 310.830], ["M9", 183.920, 390.830], ["M9", 183.920, 400.830], ["M9", 183.920, 410.830], ["M9", 193.920, 390.830], ["M9", 193.920, 400.830], ["M9", 193.920, 410.830]]
+sources.VSS = [["M9", 28.920, 90.830], ["M9", 28.920, 100.830], ["M9", 28.920, 110.830], ["M9", 38.920, 90.830], ["M9", 38.920, 100.830], ["M9", 38.920, 110.830], ["M9", 28.920, 190.830], ["M9", 28.920, 200.830], ["M9", 28.920, 210.830], ["M9", 38.920, 190.830], ["M9", 38.920, 200.830], ["M9", 38.920, 210.830], ["M9", 28.920, 290.830], ["M9", 28.920, 300.830], ["M9", 28.920, 310.830], ["M9", 38.920, 290.830], ["M9", 38.920, 300.830], ["M9", 38.920, 310.830], ["M9", 28.920, 390.830], ["M9", 28.920, 400.830], ["M9", 28.920, 410.830], ["M9", 38.920, 390.830], ["M9", 38.920, 400.830], ["M9", 38.920, 410.830], ["M9", 78.920, 40.830], ["M9", 78.920, 50.830], ["M9", 78.920, 60.830], ["M9", 88.920, 40.830], ["M9", 88.920, 50.830], ["M9", 88.920, 60.830], ["M9", 78.920, 140.830], ["M9", 78.920, 150.830], ["M9", 78.920, 160.830], ["M9", 88.920, 140.830], ["M9", 88.920, 150.830], ["M9", 88.920, 160.830], ["M9", 78.920, 240.830], ["M9", 78.920, 250.830], ["M9", 78.920, 260.830], ["M9", 88.920, 240.830], ["M9", 88.920, 250.830], ["M9", 88.920, 260.830], ["M9", 78.920, 340.830], ["M9", 78.920, 350.830], ["M9", 78.920, 360.830], ["M9", 88.920, 340.830], ["M9", 88.920, 350.830], ["M9", 88.920, 360.830], ["M9", 78.920, 440.830], ["M9", 78.920, 450.830], ["M9", 78.920, 460.830], ["M9", 88.920, 440.830], ["M9", 88.920, 450.830], ["M9", 88.920, 460.830], ["M9", 128.920, 90.830], ["M9", 128.920, 100.830], ["M9", 128.920, 110.830], ["M9", 138.920, 90.830], ["M9", 138.920, 100.830], ["M9", 138.920, 110.830], ["M9", 128.920, 190.830], ["M9", 128.920, 200.830], ["M9", 128.920, 210.830], ["M9", 138.920, 190.830], ["M9", 138.920, 200.830], ["M9", 138.920, 210.830], ["M9", 128.920, 290.830], ["M9", 128.920, 300.830], ["M9", 128.920, 310.830], ["M9", 138.920, 290.830], ["M9", 138.920, 300.830], ["M9", 138.920, 310.830], ["M9", 128.920, 390.830], ["M9", 128.920, 400.830], ["M9", 128.920, 410.830], ["M9", 138.920, 390.830], ["M9", 138.920, 400.830], ["M9", 138.920, 410.830], ["M9", 178.920, 40.830], ["M9", 178.920, 50.830], ["M9", 178.920, 60.830], ["M9", 188.920, 40.830], ["M9", 188.920, 50.830], ["M9", 188.920, 60.830], ["M9", 178.920, 140.830], ["M9", 178.920, 150.830], ["M9", 178.920, 160.830], ["M9", 188.920, 140.830], ["M9", 188.920, 150.830], ["M9", 188.920, 160.830], ["M9", 178.920, 240.830], ["M9", 178.920, 250.830], ["M9", 178.920, 260.830], ["M9", 188.920, 240.830], ["M9", 188.920, 250.830], ["M9", 188.920, 260.830], ["M9", 178.920, 340.830], ["M9", 178.920, 350.830], ["M9", 178.920, 360.830], ["M9", 188.920, 340.830], ["M9", 188.920, 350.830], ["M9", 188.920, 360.830], ["M9", 178.920, 440.830], ["M9", 178.920, 450.830], ["M9", 178.920, 460.830], ["M9", 188.920, 440.830], ["M9", 188.920, 450.830], ["M9", 188.920, 460.830]]

@@ -1525,12 +1525,15 @@ module dfa_tb;
     settings_ring_reset();
     settings_core_reset();
 
-    // both resets from time zero, longer than either minimum
+    // both resets from time zero, longer than either minimum. The design's assertions judge
+    // nothing until the resets have reached every register, since the state is random before.
+    $assertoff;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checking = 1'b1;
     core_closed = 1'b1;
     repeat (6) @(posedge ring_clk);
+    $asserton;
     #3;
     ring_rst_n = 1'b1;
     @(posedge core_clk);

@@ -28,13 +28,17 @@ module softmax_exponent (
 
   // the table index is the complement of code; the complement is taken here, after the
   // caller's register, because synthesis would otherwise move that register behind the
-  // table as a wider one on a longer path
+  // table as a wider one on a longer path. It is taken in a 6-bit signal of its own: inside
+  // 16*(~code) the operand would first be widened to 32 bits, and its complement would then
+  // index far past the table.
+  logic [5:0]  index;
   // verilator lint_off UNUSEDSIGNAL
   logic [15:0] entry;
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0] shifted;
 
-  assign entry = TABLE[16*(~code) +: 16];
+  assign index = ~code;
+  assign entry = TABLE[16*index +: 16];
 
   // the entry goes out shifted by shift + 1, so that shift covers 1 to 16
   assign shifted = {1'b0, entry[15:1]} >> shift;
