@@ -957,7 +957,7 @@ stable against small changes.
    * - dfa_top
      - 18,000
      - 75,656 (22,082 flip-flops)
-     - 60,717 (15,714 flip-flops)
+     - 63,179 (15,834 flip-flops)
      - 36,000
 
 The partition's count fell when its carry-save trees were flattened into the
@@ -967,7 +967,10 @@ are read again from the offset SRAM for the taps instead of being copied,
 the result buffers are three pixels deep, the fuse unit loads four channels
 a cycle, and the link's second stage and the port registers hold the
 complement of their data, so no inverter stands between a flop with an
-inverting output and its pin.
+inverting output and its pin. It rose again, from 60,717 to 63,179 cells,
+when the read of the softmax exponent table was fixed: its index had been
+widened before it was complemented, so synthesis had found the read
+undefined and dropped the table.
 
 Floorplan and clocking
 ----------------------
@@ -1029,9 +1032,10 @@ first placed netlist and is fixed at RTL freeze.
 
 The implemented partition is 100.386 um by 177.120 um, at 54.0% of its
 rows after placement. The spine height follows from the top's cell area at
-60% utilization of the spine, which gives 124.7 um for the current netlist
-and a die of 222.840 um by 499.500 um (111,309 um2). RTL freeze is not
-declared yet, because the top has not been placed and routed.
+60% utilization of the spine, which gives 126.9 um for the current netlist
+and a die of 222.840 um by 501.660 um (111,791 um2). RTL freeze is not
+declared yet: the top is placed and has its clock tree but is not routed,
+and its gate-level simulation has just found a fault in the RTL (run r12).
 
 .. list-table::
    :header-rows: 1

@@ -56,11 +56,15 @@ Result
 
 The flow synthesis of the fixed RTL (63,179 cells) was then run through
 ``signoff run --only size,structure,gatesim,rtl`` with files.synth and
-files.odb at copies of its 1_synth.v and 2_floorplan.odb:
+files.odb at copies of its 1_synth.v and 2_floorplan.odb. The points of the
+pixel converters' exponent store, which rested on random cycles before,
+are now proved:
 
 ::
 
    PASS  gatesim      22 of 22 items passed, 439 s
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 8 of 50018 compare points rest on 20000 random cycles (u_core.u_fuse_unit.u_requant.upper[0], ...)
    FAIL  size         1 of 2 items passed, 36 s
            fail cells: 58676 cells (at most 54000), buffers and ties aside; 36000 planned
 

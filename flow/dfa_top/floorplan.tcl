@@ -145,6 +145,22 @@ place_macro -macro_name [lindex $lateral_srams 1] \
   -location [list [grid_ceil [expr {$centre_x + $lateral_gap / 2}] $track_x] $lateral_y] -orientation MY -exact
 
 # rows and taps
+# Standard cells belong in the spine. The rows beside and between the partitions took logic that
+# the placer spread out of the full spine, up to 180 um from its loads and under M7 alone: every
+# overflow of the top's first global route lay over the north partitions, on nets from cells in
+# the margins and the channel (run r11). Only the spine's rows are kept.
+set kept_rows 0
+foreach row [[ord::get_db_block] getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set row_bottom [expr {$row_y / double($dbu)}]
+  set row_top [expr {$row_bottom + [[$row getSite] getHeight] / double($dbu)}]
+  if {$row_bottom < $spine_bottom - 1e-6 || $row_top > $spine_top + 1e-6} {
+    odb::dbRow_destroy $row
+  } else {
+    incr kept_rows
+  }
+}
+puts "rows: $kept_rows kept in the spine"
 set macro_halo 1.08
 tapcell -distance 25 -tapcell_master [cell_name TAPCELL $main_vt] -endcap_master [cell_name TAPCELL $main_vt] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
