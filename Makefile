@@ -123,7 +123,7 @@ TOP_RUN = cd $(TOP) && BLOCK=dfa_top
 # run or the checks beside it. The thread count is part of its hash, so a rerun repeats it exactly.
 TOP_ROUTE_THREADS ?= 10
 
-.PHONY: top-synth top-floorplan top-place top-cts top-cts-picture top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-cts-picture top-place-congestion top-cts-congestion top-route top-final
 
 $(TOP)/hash/synth: FORCE
 	$(call content_hash,$(TOP_RTL) $(wildcard $(TOP_VIEWS)) flow/scripts/synth.tcl flow/lib/asap7.tcl $(TOP_FLOW)/setup.tcl,$(TOP_RTL))
@@ -186,6 +186,16 @@ $(TOP)/reports/cts.png: $(TOP)/4_cts.def flow/scripts/picture.py
 	$(TOP_RUN) $(KLAYOUT) -zz -rd def_file=4_cts.def -rd lefs="$(TOP_LEFS)" -rd out=reports/cts.png \
 	  -rd width=900 -rd height=2000 -r $(CURDIR)/flow/scripts/picture.py > logs/4_cts_picture.log 2>&1
 top-cts-picture: $(TOP)/reports/cts.png
+
+# a quick global route of the placed or clock-tree top with congestion allowed, and its map,
+# to judge a placement before the routing stage
+$(TOP)/reports/%_congestion.rpt: $(TOP)/%.odb flow/scripts/congestion.tcl
+	$(TOP_RUN) STAGE=$* $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/congestion.tcl > logs/$*_congestion.log 2>&1
+	@test -f $@ || touch $@
+top-place-congestion: $(TOP)/reports/3_place_congestion.rpt
+	$(PYTHON) flow/scripts/congestion_map.py $<
+top-cts-congestion: $(TOP)/reports/4_cts_congestion.rpt
+	$(PYTHON) flow/scripts/congestion_map.py $<
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb

@@ -110,6 +110,47 @@ something. Times are from the machine of the run, on eight threads.
      - not run
      - 63,002 cells placed, 7.4% LVT, no SLVT
 
+   * - r10
+     - dfa_top
+     - 7232342
+     - clock tree, setup and hold repair
+     - -153.5 at SS
+     - -16,825
+     - -207.0 at SS, -100.5 at FF
+     - not run
+     - not run
+     - 79,493 cells, 12,424 hold buffers
+   * - r11
+     - dfa_top
+     - 07abd90
+     - first global route, stopped after 67 minutes
+     - n/a
+     - n/a
+     - n/a
+     - 39,487 in a shorter trial
+     - not run
+     - overflow over the north partitions
+   * - r12
+     - dfa_top
+     - 1f12666
+     - gate-level simulation and equivalence of the netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - softmax table fault found and fixed, gatesim 22 of 22
+   * - r13
+     - dfa_top
+     - bd3b559
+     - placement with rows in the spine only, global route trials
+     - -159.6 at SS (func)
+     - -8,826
+     - -64.7 at FF (before the clock tree)
+     - 126,513
+     - not run
+     - 111,791 um2 die, 67,523 cells placed
+
 Records
 -------
 
@@ -122,3 +163,7 @@ Records
 * r07, the placer's timing repair on the top: r07-top-placement-repair.rst
 * r08, sign-off of the partition: r08-group-signoff.rst
 * r09, the top placed with timing: r09-top-placement.rst
+* r10, the top's clock tree: r10-top-clock-tree.rst
+* r11, the top's first global route: r11-top-global-route.rst
+* r12, the top's netlist in gate-level simulation: r12-top-gate-simulation.rst
+* r13, the fixed top placed with rows in the spine only: r13-top-spine-rows.rst

@@ -34,21 +34,55 @@ same database (five extra iterations per round, congestion allowed) went
 through the same rounds, one clock net at a time, and was stopped as well,
 so no congestion map was written.
 
-Reading of the floorplan
-------------------------
+A map of the overflow
+---------------------
 
-The partitions block M1 to M6 over 71,000 of the die's 111,309 um2, so
-above them the top has M7 alone, which runs north to south. All stream
-pins (about 1,600) are on the north edge and reach the spine over the north
-partitions on M7; the 1,058 link nets cross the whole spine from west to
-east on M2, M4 and M6; and the spine, 124.7 um high, holds 79,493 cells
-after 12,424 hold buffers, about 60% of its free rows. The likely causes,
-not yet confirmed by a map, are the horizontal layers of the spine, which
-carry the link, the partition buses and the local wiring together, and the
-hold buffers of r10, which the spread of the clock tree calls for.
+A global route on the same database without the clock constraints, with two
+extra iterations and congestion allowed (``global_route
+-congestion_iterations 2 -allow_congestion -congestion_report_file``), ran
+in 2 minutes and wrote a report of every overflowing tile:
 
-Next steps, to be judged at global route: a congestion map from a global
-route that is allowed to finish with overflow; a clock tree with less
-spread, which removes most of the hold buffers; a taller spine; and, if the
-link is the cause, its pins moved to the spine's middle rows on M4 and M6
-only.
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              850293        235487           27.69%             4 /  0 / 383
+   M3             1167894        446627           38.24%             0 /  4 / 29182
+   M4              884306        268037           30.31%             4 /  0 / 58
+   M5              943798        238857           25.31%             0 /  2 / 9229
+   M6              672742        200221           29.76%             2 /  0 / 15
+   M7              670114         56476            8.43%             0 /  2 / 620
+   Total          5189147       1445705           27.86%            10 /  8 / 39487
+
+The overflow of the report, summed in 20 um squares (x to the east, y
+upwards; ``.`` under 20, ``o`` under 100, ``O`` under 400, ``#`` more):
+
+::
+
+    500 |            |
+    480 |.Oooo..oo.  |
+    460 |o#OOO.oOoo  |
+    440 |o#OOO.OOOOo |
+    ...
+    320 |o#O#O.oOoo  |
+    300 |oOOOoo.oo.  |
+    280 |  o         |
+    260 | .          |
+    240 |            |
+    ...
+      0 |        .   |
+
+Every overflowing tile lies over the north partitions, and 14,094 of the
+14,179 overflows are in tiles with no capacity on their layer (M3 and M5
+over a partition). The nets with the most overflow tiles run from cells
+that the placer had put in the strips beside the partitions to loads in the
+spine: the requantizer's result flops of ``u_fuse_unit`` at x = 219.4 um
+(the east margin) and 115.2 um (the channel), 440 to 494 um up the die, and
+offset-ingress buffers in the north margin at y = 490 to 496 um, driving
+flops at the spine's top edge 180 um below. Only 612 nets cross the line
+y = 400 um, far fewer than the M7 tracks above the partitions, so the
+fault is the cells' places, not the floorplan's capacity. The placer
+spreads cells by density over every free row of the die, and the strips
+beside the partitions were free rows.
+
+The top floorplan now keeps only the spine's rows (470 rows, 126.9 um), so
+no standard cell can stand beside or between the partitions.

@@ -1,0 +1,93 @@
+r13: the fixed top placed with rows in the spine only
+=====================================================
+
+The top was synthesized again with the fixed softmax table read of r12
+(63,179 cells, 15,834 flip-flops), and its floorplan now keeps only the 470
+rows of the spine (126.9 um), so that no standard cell stands beside or
+between the partitions (r11). ``make top-place`` then ran on eight threads
+(commit bd3b559), and ``make top-place-congestion`` judged the result.
+
+Outline
+-------
+
+::
+
+   cell area with scan flops 10363.4 um2, spine 126.8 um for 60% utilization
+   outline: die 222.840 x 501.660 um, partitions 100.386 x 177.120 um, channel 11.988 um, spine 126.900 um
+   rows: 470 kept in the spine
+
+The die is 111,791 um2. The sign-off configuration's bump sources follow
+this outline (108 a rail).
+
+Placement
+---------
+
+::
+
+   [INFO GPL-1004] Minimum Feasible Density        0.6100 (cell_area / free_area)
+   [INFO RSZ-0094] Found 662 endpoints with setup violations.
+   slow setup worst slack -159.6 ps, total negative slack -8825.7 ps
+   slow hold worst slack 18.0 ps, total negative slack 0.0 ps
+   fast setup worst slack -33.2 ps, total negative slack -68.8 ps
+   fast hold worst slack -64.7 ps, total negative slack -8590.1 ps
+   cells 67523 R 60230 (89.2%) L 7290 (10.8%) SL 3 (0.0%)
+   3_place functional setup at slow: worst slack -159.6 ps, total negative slack -8825.7 ps
+
+The placed setup slack is -159.6 ps at SS, outside the -47 ps allowed, where
+the same flow gave +10.5 ps with rows around the partitions (r09). The worst
+paths start at the north edge: ``fused_tready`` arrives at 450 ps by its
+budget, and its pin net runs 180 um over the north-east partition to the
+port buffer in the spine, with no row for a repeater on the way (135 ps on
+the pin's net and 130 ps in two wire buffers before the egress's occupancy
+logic). On the global route's wires and layers the worst slack is -122.3 ps
+(TNS -8.9 ns).
+
+Global route
+------------
+
+::
+
+   M3             1204393        468107           38.87%             0 /  3 / 41752
+   M5              962845        336212           34.92%             0 /  4 / 68465
+   M7              682748         68831           10.08%             0 /  2 / 16271
+   Total          5347610       1575038           29.45%             6 /  9 / 126513
+   10016 tiles, overflow 13165 (horizontal 25, vertical 13140), 13107 in tiles of no capacity
+      480 |ooooo.ooooo|
+      460 |OOOOOoOOOOO|
+      ...
+      320 |OOOOOoOOOOO|
+      300 |ooooo.ooooo|
+      280 |           |
+
+With no cell beside the partitions, the overflow is still over the north
+partitions, now spread evenly, and M7 overflows there too (16,271) while
+it carries only 10% of its resources over the whole die. A route with the
+M7 adjustment at 0 instead of 0.25 gave the same picture (M7 overflow
+17,500). About 700 nets run from the north pins to the spine, against some
+3,000 M7 tracks across the two north partitions, so the router must see far
+less M7 capacity over the partitions than the layer has; why is not known
+yet. The route guides of the same run (``write_guides``) settle where the
+wires went: not one guide of any net lies over a partition on any layer.
+``fused_tready``, for example, drops from its M7 pin to M6 in the north
+margin, runs east to x = 218.3 um and goes down the 5 um east margin on M5
+to the spine. The router thus routes every north-south net in the margins
+and the channel, which is where the overflow is. Two more trials on the same database narrowed the cause:
+
+- with M8 allowed for signals as well, the overflow fell to 2,460, but
+  still no guide crossed a partition on any layer, M7 and M8 included;
+- with the partition's M6 obstruction removed from the abstract in memory
+  before the route, the router's resources and overflow were unchanged to
+  the unit (M6 684,629, M7 682,748, total overflow 126,513).
+
+So the router keeps every wire off the partitions' whole area on every
+layer, and not because of their obstructions. The router's source, as read
+here, blocks a macro only on the layers of its obstructions and widens them
+by the layer's spacing; the version on this machine evidently does more,
+and what it is has not been found. The top's M7 straps cross the north
+partitions 42 times (0.544 um each), which leaves most of M7 free, and
+the floorplan has no placement or routing blockage. Until this is found,
+the top cannot be routed as planned: the plan routes the streams over the
+partitions on M7.
+
+The clock tree of this placement was built by ``make top-cts``; its
+figures are in the README.
