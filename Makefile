@@ -123,7 +123,7 @@ TOP_RUN = cd $(TOP) && BLOCK=dfa_top
 # run or the checks beside it. The thread count is part of its hash, so a rerun repeats it exactly.
 TOP_ROUTE_THREADS ?= 10
 
-.PHONY: top-synth top-floorplan top-place top-cts top-cts-picture top-place-congestion top-cts-congestion top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-place-picture top-cts-picture top-place-congestion top-cts-congestion top-route top-final
 
 $(TOP)/hash/synth: FORCE
 	$(call content_hash,$(TOP_RTL) $(wildcard $(TOP_VIEWS)) flow/scripts/synth.tcl flow/lib/asap7.tcl $(TOP_FLOW)/setup.tcl,$(TOP_RTL))
@@ -177,7 +177,7 @@ $(TOP)/reports/layout.png: $(TOP)/6_final.gds flow/scripts/picture.py
 	$(TOP_RUN) $(KLAYOUT) -zz -rd gds=6_final.gds -rd out=reports/layout.png -rd width=900 -rd height=2000 \
 	  -r $(CURDIR)/flow/scripts/picture.py > logs/6_picture.log 2>&1
 
-# the top at its clock-tree stage, drawn from the stage's DEF while it has no GDS
+# the top at its placement and clock-tree stages, drawn from the stage's DEF while it has no GDS
 TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7_LEF) $(ASAP7)/lef/fakeram_256x64.lef \
   $(ASAP7)/lef/fakeram7_64x256.lef $(abspath $(GROUP)/dfa_group.lef)
 $(TOP)/4_cts.def: $(TOP)/4_cts.odb flow/scripts/write_def.tcl
@@ -186,6 +186,12 @@ $(TOP)/reports/cts.png: $(TOP)/4_cts.def flow/scripts/picture.py
 	$(TOP_RUN) $(KLAYOUT) -zz -rd def_file=4_cts.def -rd lefs="$(TOP_LEFS)" -rd out=reports/cts.png \
 	  -rd width=900 -rd height=2000 -r $(CURDIR)/flow/scripts/picture.py > logs/4_cts_picture.log 2>&1
 top-cts-picture: $(TOP)/reports/cts.png
+$(TOP)/3_place.def: $(TOP)/3_place.odb flow/scripts/write_def.tcl
+	$(TOP_RUN) STAGE=3_place $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/write_def.tcl > logs/3_place_def.log 2>&1
+$(TOP)/reports/placed.png: $(TOP)/3_place.def flow/scripts/picture.py
+	$(TOP_RUN) $(KLAYOUT) -zz -rd def_file=3_place.def -rd lefs="$(TOP_LEFS)" -rd out=reports/placed.png \
+	  -rd width=450 -rd height=1000 -r $(CURDIR)/flow/scripts/picture.py > logs/3_place_picture.log 2>&1
+top-place-picture: $(TOP)/reports/placed.png
 
 # a quick global route of the placed or clock-tree top with congestion allowed, and its map,
 # to judge a placement before the routing stage

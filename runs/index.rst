@@ -143,10 +143,11 @@ something. Times are from the machine of the run, on eight threads.
    * - r13
      - dfa_top
      - bd3b559
-     - placement with rows in the spine only, global route trials
-     - -159.6 at SS (func)
+     - placement with rows in the spine only, global route trials; the clock
+       tree stage stopped at the hold buffer limit
+     - -159.6 at SS (func), -391.5 after the clock tree
      - -8,826
-     - -64.7 at FF (before the clock tree)
+     - -132.8 after 15,114 hold buffers
      - 126,513
      - not run
      - 111,791 um2 die, 67,523 cells placed

@@ -89,5 +89,26 @@ the floorplan has no placement or routing blockage. Until this is found,
 the top cannot be routed as planned: the plan routes the streams over the
 partitions on M7.
 
-The clock tree of this placement was built by ``make top-cts``; its
-figures are in the README.
+Clock tree
+----------
+
+``make top-cts`` on this placement (eight threads) built the tree and then
+stopped in its hold repair:
+
+::
+
+   [INFO RSZ-0094] Found 1468 endpoints with setup violations.
+       final |     140 |     781 |       30 |      0 |    26 |    -0.0% | -391.487 |   -61112.9 |  -112234.1 |   1720 | u_core.u_fused_egress.u_output_gate.u_cell/ENA
+   [INFO RSZ-0046] Found 8996 endpoints with hold violations.
+       final |      19 |   15114 |            0 |    +1.2% | -132.791 | -47383.926 | u_core.gen_group[1].u_result_buffer.arrive_data[13]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 15114 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The setup repair, bounded at 1,500 iterations, ended at -391.5 ps with the
+clock gate of the fused egress worst; the hold repair reached the
+resizer's buffer limit after 15,114 buffers with 132.8 ps of hold still
+missing, and the stage saved no database. The skew report pairs a register
+at 888.6 ps of latency with a partition pin at 352.8 ps. So the spread of
+the top's register latencies (r10) is now the first thing to mend, before
+placement and routing can be judged further: it costs a hold buffer for
+every other register and takes the clock-gate enables' time.
