@@ -64,30 +64,43 @@ partitions, now spread evenly, and M7 overflows there too (16,271) while
 it carries only 10% of its resources over the whole die. A route with the
 M7 adjustment at 0 instead of 0.25 gave the same picture (M7 overflow
 17,500). About 700 nets run from the north pins to the spine, against some
-3,000 M7 tracks across the two north partitions, so the router must see far
-less M7 capacity over the partitions than the layer has; why is not known
-yet. The route guides of the same run (``write_guides``) settle where the
-wires went: not one guide of any net lies over a partition on any layer.
-``fused_tready``, for example, drops from its M7 pin to M6 in the north
-margin, runs east to x = 218.3 um and goes down the 5 um east margin on M5
-to the spine. The router thus routes every north-south net in the margins
-and the channel, which is where the overflow is. Two more trials on the same database narrowed the cause:
+3,000 M7 tracks across the two north partitions, so capacity alone does not
+explain it.
 
-- with M8 allowed for signals as well, the overflow fell to 2,460, but
-  still no guide crossed a partition on any layer, M7 and M8 included;
-- with the partition's M6 obstruction removed from the abstract in memory
-  before the route, the router's resources and overflow were unchanged to
-  the unit (M6 684,629, M7 682,748, total overflow 126,513).
+The route guides (``write_guides``) of three runs on this placement, counted
+where they cross the line y = 400 um over the north-west partition, show
+where the wires went:
 
-So the router keeps every wire off the partitions' whole area on every
-layer, and not because of their obstructions. The router's source, as read
-here, blocks a macro only on the layers of its obstructions and widens them
-by the layer's spacing; the version on this machine evidently does more,
-and what it is has not been found. The top's M7 straps cross the north
-partitions 42 times (0.544 um each), which leaves most of M7 free, and
-the floorplan has no placement or routing blockage. Until this is found,
-the top cannot be routed as planned: the plan routes the streams over the
-partitions on M7.
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - nets crossing
+     - guides on M3 / M5 / M7
+   * - the flow's, M2 to M7
+     - 176
+     - 64 / 90 / 22
+   * - M2 to M8 (overflow 2,460 in all)
+     - 187
+     - 0 / 2 / 185
+   * - ``-use_cugr``, M2 to M7
+     - 201
+     - 0 / 0 / 201
+
+So the nets do cross the partitions, but the flow's router assigns most of
+those crossings to M3 and M5, which have no capacity there, and only a few
+to M7 while M7 is the top routing layer; with one more layer above, or with
+the other router of the tool, nearly all go on M7. Some nets also detour
+through the margins: ``fused_tready`` drops from its M7 pin to M6 in the
+north margin and goes down the 5 um east margin on M5. A trial that removed
+the partition's M6 obstruction from the abstract in memory left the
+router's resources and overflow unchanged to the unit (M6 684,629, M7
+682,748, total overflow 126,513), so whether that removal took effect is
+not known. The plan keeps M8 for the supply (the locked top routing layer
+is M7), so the next step is a global route of the top with ``-use_cugr``
+and a congestion map of its result (that run reported a total wire overflow
+of 13,896 in its own units and wrote no congestion report), before the
+stream pins or the layer plan are changed.
 
 Clock tree
 ----------
