@@ -80,7 +80,9 @@ spine: the requantizer's result flops of ``u_fuse_unit`` at x = 219.4 um
 offset-ingress buffers in the north margin at y = 490 to 496 um, driving
 flops at the spine's top edge 180 um below. Only 612 nets cross the line
 y = 400 um, far fewer than the M7 tracks above the partitions, so the
-fault is the cells' places, not the floorplan's capacity. The placer
+floorplan's capacity is not the fault. The cells' places were taken for it
+here; r13 shows that the overflow stays when no cell stands beside the
+partitions, and that the router assigns most crossing wires to M3 and M5. The placer
 spreads cells by density over every free row of the die, and the strips
 beside the partitions were free rows.
 
