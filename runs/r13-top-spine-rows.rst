@@ -97,10 +97,13 @@ the partition's M6 obstruction from the abstract in memory left the
 router's resources and overflow unchanged to the unit (M6 684,629, M7
 682,748, total overflow 126,513), so whether that removal took effect is
 not known. The plan keeps M8 for the supply (the locked top routing layer
-is M7), so the next step is a global route of the top with ``-use_cugr``
-and a congestion map of its result (that run reported a total wire overflow
-of 13,896 in its own units and wrote no congestion report), before the
-stream pins or the layer plan are changed.
+is M7). The other router is no drop-in answer either: its run reported a
+total wire overflow of 13,896 in its own units, wrote no congestion report,
+and its wires gave -1,423.6 ps of setup slack at SS on global-route
+parasitics (TNS -148.3 ns), against -122.3 ps on the flow router's. The
+next step is to find where that router overflows and detours, and to try
+the flow router with the layer assignment steered to M7 over the
+partitions, before the stream pins or the layer plan are changed.
 
 Clock tree
 ----------
