@@ -76,6 +76,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[6]}]
 
 # reset pins
 # Both are asynchronous, so their delay of 0 only gives the timer a start point; the bound
-# of one core period above is what constrains them.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# of one core period above is what constrains them. The delay is set against the clock alone,
+# without the registers' mean arrival: the bound ignores clock latency, and with the mean as
+# its start a reset pin lost the whole tree's latency, 906 ps, after the clock tree (run r14).
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]

@@ -279,6 +279,14 @@ frame and of a strip, and the frame number in bits 15:8 of every beat. TLAST
 is set on the last beat of each strip row. TUSER bits 7:3 are sent as 0, and
 on the input streams they are ignored.
 
+The fused egress ends in a port register with a one-beat skid register behind
+it. ``fused_tready`` steers only these two; the six-entry output buffer and its
+output register see the skid's state, which is a flop, so the port's late
+ready (450 ps of the cycle spent outside, and 180 um of wire over a north
+partition) meets no deep logic. While the consumer is ready a beat leaves
+every cycle; when it stalls, the beat already on its way waits in the skid and
+leaves first. The stage adds one cycle between the output buffer and the port.
+
 Stream order checks
 ~~~~~~~~~~~~~~~~~~~
 

@@ -151,6 +151,17 @@ something. Times are from the machine of the run, on eight threads.
      - 126,513
      - not run
      - 111,791 um2 die, 67,523 cells placed
+   * - r14
+     - dfa_top
+     - 1847d30
+     - trials on the placement of r13: global route with M8 at no
+       capacity, clock entry, partition clocks hung on the tree
+     - -119.1 at SS on global-route wires
+     - -6,159
+     - -71.2 at FF before repair (6,261 endpoints)
+     - 2,204 (quick route)
+     - not run
+     - n/a
 
 Records
 -------
@@ -168,3 +179,4 @@ Records
 * r11, the top's first global route: r11-top-global-route.rst
 * r12, the top's netlist in gate-level simulation: r12-top-gate-simulation.rst
 * r13, the fixed top placed with rows in the spine only: r13-top-spine-rows.rst
+* r14, the top's routing layers, clock entry and partition clocks: r14-top-layers-and-clock-entry.rst

@@ -2,11 +2,22 @@
 # The tree builder puts SRAMs and partitions on one macro tree, which clocks the SRAMs well ahead
 # of the flops that drive them and costs hold buffers on every SRAM input. Their clock pins are
 # taken off the root net here and hung on the nearest leaf of the register tree once it is built.
-# The partitions stay on the tree, which balances them by the insertion delay of their views.
 set sram_clocks {}
 foreach inst [concat [find_insts fakeram7_64x256] [find_insts fakeram_256x64]] {
   set iterm [$inst findITerm clk]
   lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# partitions
+# The tree builder balanced each partition's pin against the registers through its view's
+# insertion delay on a tree shared with the 251 clock gates, and the registers' latency spread by
+# some 200 ps (run r10). The pins are now kept off the builder's trees and hung afterwards on the
+# tree net that brings their flops level with the top's registers (hang_block_clocks).
+set group_clocks {}
+foreach inst [find_insts dfa_group] {
+  set iterm [$inst findITerm $clock_port]
+  lappend group_clocks [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
 
@@ -27,6 +38,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf [cell_name BUFx12 $main_vt]
 
 attach_macro_clocks $sram_clocks $register_sinks
+hang_block_clocks $group_clocks $clock_port [block_insertion_delay [macro_lib dfa_group] $clock_port] \
+  [cell_name BUFx8 $main_vt]
 
 # SRAM clock buffers
 # On a shared leaf net the partition's bank clock pins read up to 82 ps of slew at the typical

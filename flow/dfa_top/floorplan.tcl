@@ -148,9 +148,24 @@ place_macro -macro_name [lindex $lateral_srams 1] \
 # Standard cells belong in the spine. The rows beside and between the partitions took logic that
 # the placer spread out of the full spine, up to 180 um from its loads and under M7 alone: every
 # overflow of the top's first global route lay over the north partitions, on nets from cells in
-# the margins and the channel (run r11). Only the spine's rows are kept.
+# the margins and the channel (run r11). Only the spine's rows are kept for logic.
+#
+# The channels between the partitions of a row carry the ports of the north and south edges that
+# do not go over the partitions: clock and reset in the north channel, the ring, ring_clk and scan
+# in the south one. Their wires are 190 um long, and with no cell on the way the clock reached the
+# spine with over 500 ps of slew at SS (run r14). Each channel therefore has bands of rows of its
+# own, at most channel_step apart, that only the ports' fixed repeaters use (channel_repeaters).
+set macro_halo 1.08
+set channel_low [expr {$west_x + $group_width + $macro_halo}]
+set channel_high [expr {$east_x - $macro_halo}]
+set core_top [expr {$die_height - $core_inset_y}]
+set north_channel_rows [channel_rows north $channel_low $channel_high $core_top $spine_top $channel_step 4]
+set south_channel_rows [channel_rows south $channel_low $channel_high $core_inset_y $spine_bottom $channel_step 4]
 set kept_rows 0
 foreach row [[ord::get_db_block] getRows] {
+  if {[string match channel_* [$row getName]]} {
+    continue
+  }
   lassign [$row getOrigin] row_x row_y
   set row_bottom [expr {$row_y / double($dbu)}]
   set row_top [expr {$row_bottom + [[$row getSite] getHeight] / double($dbu)}]
@@ -160,8 +175,7 @@ foreach row [[ord::get_db_block] getRows] {
     incr kept_rows
   }
 }
-puts "rows: $kept_rows kept in the spine"
-set macro_halo 1.08
+puts "rows: $kept_rows kept in the spine, $north_channel_rows in the north channel, $south_channel_rows in the south channel"
 tapcell -distance 25 -tapcell_master [cell_name TAPCELL $main_vt] -endcap_master [cell_name TAPCELL $main_vt] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -74,10 +74,29 @@ set placement_timing_driven 0
 # hundreds of picoseconds and the repair ground on for over 20 minutes without gain (run r09).
 set repair_setup_options {-repair_tns 10 -max_iterations 1500}
 
+# hold buffers
+# The kit's hold buffers are among the weak cells that no repair may use, but one of them gives at
+# FF the delay of three plain buffers. The top's clock tree left 6,261 hold misses at FF, 4,057 of
+# them on scan inputs (run r14), and the hold repair of r13 stopped at its limit of 15,114 buffers.
+set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+# channel repeaters
+# Clock and reset come down the north channel, and the ring, ring_clk and scan up the south one,
+# each through a chain of fixed repeaters in the channel's own rows (channel_repeaters).
+set channel_ports {
+  {north BUFx12 {core_clk}}
+  {north BUFx6f {core_rst_n}}
+  {south BUFx12 {ring_clk}}
+  {south BUFx4f {ring_rst_n ring_in_* ring_out_* scan_*}}
+}
+set channel_step 45.0
+
 # routing
 # Signals route from M2 to M7, over the partitions on M7 only, and M8 and M9 carry the supply mesh
 # to the bumps. Detailed routing starts only from a nearly met design.
 set top_routing_layer M7
+# M8 is offered to the global router at no capacity, so that it sees M7 free over the partitions.
+set route_ceiling_layer M8
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000

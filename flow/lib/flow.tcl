@@ -6,6 +6,13 @@ proc open_block {block} {
   set block_dir [file join $flow_dir $block]
   # options a block's setup may add to every setup repair, such as limits on its effort
   set ::repair_setup_options {}
+  # a layer the global router may see above the top routing layer, at no capacity (see route_layers)
+  set ::route_ceiling_layer {}
+  # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)
+  set ::channel_ports {}
+  set ::channel_step 45.0
+  # cells kept out of every repair but the hold repair (repair_hold)
+  set ::hold_buffer_cells {}
   uplevel #0 [list source [file join $block_dir setup.tcl]]
   file mkdir [file join $::build_dir reports]
   set threads 8
@@ -547,12 +554,29 @@ proc rebuffer_wide_nets {nets} {
   foreach item $nets {
     lassign $item kind name
     if {$kind eq "port"} {
-      set loads [[[$block findBTerm $name] getNet] getITerms]
-      if {[llength $loads] != 1} {
+      # the port's buffer, and past it any repeaters that each drive one cell, up to the net that
+      # fans out (a port with channel repeaters reaches its wide net through six of them)
+      set net [[$block findBTerm $name] getNet]
+      set name ""
+      while 1 {
+        set loads [lmap iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set iterm
+        }]
+        if {[llength $loads] != 1} {
+          break
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set output [$buffer getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          break
+        }
+        set name [$buffer getName]/[[$output getMTerm] getName]
+        set net [$output getNet]
+      }
+      if {$name eq ""} {
         continue
       }
-      set buffer [[lindex $loads 0] getInst]
-      set name [$buffer getName]/[[[$buffer getFirstOutput] getMTerm] getName]
     }
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
@@ -605,10 +629,52 @@ proc buffer_macro_clocks {master pin buffer distance} {
   return $names
 }
 
-proc repair_routed {setup_margin hold_margin {edits {}}} {
-  global platform_dir build_dir top_routing_layer
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+# Routing layers: signals from M2 and clocks from M4, both up to the block's top routing layer.
+# The global router counts a hardened partition's obstruction as covering also the top routing
+# layer when that layer is the last one it may use, so on the top M7 would have no capacity over
+# the partitions and the crossing wires went to the blocked M3 and M5 (run r13). A block that names
+# a ceiling layer gives the router that layer at no capacity; a guide on it fails the stage, and
+# the detailed router stops at the top routing layer.
+proc route_layers {} {
+  global top_routing_layer route_ceiling_layer
+  if {$route_ceiling_layer eq ""} {
+    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+    set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+    return {}
+  }
+  set_routing_layers -signal M2-$route_ceiling_layer -clock M4-$route_ceiling_layer
   set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  set_global_routing_layer_adjustment $route_ceiling_layer 1.0
+  return [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
+}
+
+# fails when a global-route guide lies on the ceiling layer
+proc check_ceiling_guides {} {
+  global route_ceiling_layer
+  if {$route_ceiling_layer eq ""} {
+    return
+  }
+  set count 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set found 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq $route_ceiling_layer} {
+        incr count
+        set found 1
+      }
+    }
+    incr nets $found
+  }
+  puts "guides on $route_ceiling_layer: $count on $nets nets"
+  if {$count > 0} {
+    fail "$count global-route guides on $route_ceiling_layer, which carries no signal"
+  }
+}
+
+proc repair_routed {setup_margin hold_margin {edits {}}} {
+  global platform_dir build_dir
+  set detail_layers [route_layers]
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   set block [ord::get_db_block]
   set before {}
@@ -623,7 +689,7 @@ proc repair_routed {setup_margin hold_margin {edits {}}} {
   global_route -start_incremental
   uplevel #0 $edits
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin {}
   detailed_placement
 
   set touched 0
@@ -661,7 +727,8 @@ proc repair_routed {setup_margin hold_margin {edits {}}} {
   # The routed wires take their tracks from the incremental global route, which can leave a tile
   # or two over capacity. The detailed router clears those, and its violations are counted.
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 0
+  check_ceiling_guides
+  detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 0 {*}$detail_layers
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
     fail "$violations routing violations after the repair"
@@ -691,5 +758,403 @@ proc annotate_extracted {spef} {
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
+  }
+}
+
+# channel repeaters
+# A port whose wire runs down a channel between partitions, where the block keeps no rows for
+# logic, gets a chain of repeaters in bands of rows across the channel that only these use. Until
+# the placer is done the channel is under a hard placement blockage; then the blockage goes and
+# every free site of the bands is filled (close_channels). The repeaters are fixed, and repair
+# leaves the chain's inner nets alone. Band rows are named channel_NAME_BAND_ROW, band 0
+# at the die edge.
+
+# bands of band_rows rows, at most step apart, across x_low..x_high (um), from y_edge at the die
+# edge to y_spine at the spine; rows are taken from the block's full rows, which still exist
+proc channel_rows {name x_low x_high y_edge y_spine step band_rows} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    if {[string match channel_* [$row getName]]} continue
+    list [lindex [$row getOrigin] 1] $row
+  }]]
+  set height [[[lindex $rows 0 1] getSite] getHeight]
+  set span [expr {$band_rows * $height / double($dbu)}]
+  set count [expr {int(ceil(abs($y_spine - $y_edge) / $step)) + 1}]
+  set made 0
+  for {set band 0} {$band < $count} {incr band} {
+    # the first band lies against the die edge's end and the last against the spine's
+    set centre [expr {$y_edge + ($y_spine - $y_edge) * $band / double($count - 1)}]
+    set low [expr {min(max($centre - $span / 2, min($y_edge, $y_spine)), max($y_edge, $y_spine) - $span)}]
+    set index 0
+    foreach item $rows {
+      lassign $item row_y row
+      if {$row_y < round($low * $dbu) || $row_y + $height > round(($low + $span) * $dbu) + 1} {
+        continue
+      }
+      lassign [$row getOrigin] row_x
+      set site [$row getSite]
+      set width [$site getWidth]
+      set first [expr {int(ceil((round($x_low * $dbu) - $row_x) / double($width)))}]
+      set last [expr {int(floor((round($x_high * $dbu) - $row_x) / double($width)))}]
+      odb::dbRow_create $block channel_${name}_${band}_$index $site [expr {$row_x + $first * $width}] $row_y \
+        [$row getOrient] HORIZONTAL [expr {$last - $first}] $width
+      incr index
+      incr made
+    }
+    if {$index == 0} {
+      fail "no rows for band $band of channel $name"
+    }
+  }
+  odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] [expr {round(min($y_edge, $y_spine) * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round(max($y_edge, $y_spine) * $dbu)}]
+  return $made
+}
+
+# the bands of a channel from the die edge to the spine
+proc channel_bands {name} {
+  set bands {}
+  foreach row [[ord::get_db_block] getRows] {
+    if {[regexp "^channel_${name}_(\\d+)_\\d+\$" [$row getName]  -> band] && [lsearch $bands $band] < 0} {
+      lappend bands $band
+    }
+  }
+  if {[llength $bands] == 0} {
+    fail "no channel rows $name"
+  }
+  return [lsort -integer $bands]
+}
+
+# a free spot in a band for a cell of the given master, filling each row from its west end with a
+# site of space either side of every repeater
+proc channel_spot {name band master} {
+  global channel_used
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set rows [lsort -dictionary -index 0 [lmap row [$block getRows] {
+    if {![string match channel_${name}_${band}_* [$row getName]]} continue
+    list [$row getName] $row
+  }]]
+  foreach item $rows {
+    set row [lindex $item 1]
+    set bbox [$row getBBox]
+    set key [$row getName]
+    set site_width [[$row getSite] getWidth]
+    set used [expr {[info exists channel_used($key)] ? $channel_used($key) : [$bbox xMin]}]
+    set x [expr {$used + $site_width}]
+    # tap cells in the row are stepped over
+    while 1 {
+      set blocked 0
+      foreach inst [channel_row_insts $row] {
+        set box [$inst getBBox]
+        if {$x < [$box xMax] + $site_width && $x + $width + $site_width > [$box xMin]} {
+          set x [expr {[$box xMax] + $site_width}]
+          set blocked 1
+        }
+      }
+      if {!$blocked} break
+    }
+    if {$x + $width + $site_width > [$bbox xMax]} {
+      continue
+    }
+    set channel_used($key) [expr {$x + $width}]
+    return [list $x [$bbox yMin] [$row getOrient]]
+  }
+  fail "no room left in band $band of channel $name"
+}
+
+# the fixed cells standing in a row, found once per row
+proc channel_row_insts {row} {
+  global channel_row_cells
+  set key [$row getName]
+  if {![info exists channel_row_cells($key)]} {
+    set bbox [$row getBBox]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![$inst isFixed]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > [$bbox xMin] && [$box xMin] < [$bbox xMax] && [$box yMax] > [$bbox yMin] && [$box yMin] < [$bbox yMax]} {
+        lappend found $inst
+      }
+    }
+    set channel_row_cells($key) $found
+  }
+  return $channel_row_cells($key)
+}
+
+# a chain of repeaters on a port's net, one in each band of the channel, the first next to the
+# port; the port keeps its net, and the cells on it move to the far end of the chain
+proc channel_repeaters {port name master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    fail "no port $port for channel repeaters"
+  }
+  set port_net [$bterm getNet]
+  set cells [$port_net getITerms]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set base [string map {[ _ ] {}} $port]_channel
+  set nets {}
+  set insts {}
+  foreach band [channel_bands $name] {
+    set inst [odb::dbInst_create $block $master ${base}_$band]
+    lassign [channel_spot $name $band $master] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend insts $inst
+    lappend nets [odb::dbNet_create $block ${base}_net_$band]
+  }
+  foreach iterm $cells {
+    $iterm disconnect
+  }
+  set previous $port_net
+  foreach inst $insts net $nets {
+    if {$input} {
+      [$inst findITerm A] connect $previous
+      [$inst findITerm Y] connect $net
+    } else {
+      [$inst findITerm Y] connect $previous
+      [$inst findITerm A] connect $net
+    }
+    set previous $net
+  }
+  foreach iterm $cells {
+    $iterm connect $previous
+  }
+  # the nets inside the chain are left alone by repair; the last net reaches the block's cells and
+  # may be buffered before the chain's last repeater, which is therefore not marked itself
+  foreach net [lrange [concat [list $port_net] $nets] 0 end-1] {
+    $net setDoNotTouch 1
+  }
+  return [llength $insts]
+}
+
+# once the placer is done: the channels' blockages go, and fixed fillers take every free site of
+# the band rows, so that no later legalization moves a cell there
+proc close_channels {fillers} {
+  set block [ord::get_db_block]
+  set rows [lmap row [$block getRows] {
+    if {![string match channel_* [$row getName]]} continue
+    set row
+  }]
+  if {[llength $rows] == 0} {
+    return 0
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row $rows {
+      set bbox [$row getBBox]
+      if {[$box xMin] <= [$bbox xMin] && [$box xMax] >= [$bbox xMax] && [$box yMin] <= [$bbox yMin] && [$box yMax] >= [$bbox yMax]} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+  }
+  set masters [lsort -integer -decreasing -index 0 [lmap name $fillers {
+    set master [[ord::get_db] findMaster $name]
+    list [$master getWidth] $master
+  }]]
+  set made 0
+  foreach row $rows {
+    set bbox [$row getBBox]
+    # only fixed cells count: the placer's cells are not yet on sites, and the legalizer moves any
+    # that reach into a band once the fillers stand there
+    set taken {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![$inst isFixed]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > [$bbox xMin] && [$box xMin] < [$bbox xMax] && [$box yMax] > [$bbox yMin] && [$box yMin] < [$bbox yMax]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+    lappend taken [list [$bbox xMax] [$bbox xMax]]
+    set x [$bbox xMin]
+    foreach range [lsort -integer -index 0 $taken] {
+      lassign $range low high
+      while {$x < $low} {
+        set placed 0
+        foreach item $masters {
+          lassign $item width master
+          if {$x + $width <= $low} {
+            set inst [odb::dbInst_create $block $master [$row getName]_fill_$made]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$bbox yMin]
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $width}]
+            incr made
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          fail "a gap of [expr {$low - $x}] dbu in [$row getName] fits no filler"
+        }
+      }
+      set x [expr {max($x, $high)}]
+    }
+  }
+  return $made
+}
+
+# hardened blocks on the clock tree
+# A partition's pin is clocked ahead of its flops by the insertion delay of its own tree, so it is
+# kept off the tree builder's trees and hung afterwards, through a buffer next to it, on the tree
+# net whose arrival brings its flops level with the mean of the block's own registers.
+
+# the mean and the list of clock arrivals (ps, slow corner) at the clock pins of the registers of
+# a clock, hardened blocks and SRAMs left out
+proc register_clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    fail "no register clocked by $clock"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $arrivals]
+}
+
+# the nets of the ungated tree below a root net, reached through buffers only: {net driver_pin} each
+proc clock_tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lappend found [list $next $output]
+      lappend queue $next
+    }
+  }
+  return $found
+}
+
+# hangs each detached block clock pin {iterm root_net} on the tree below its root net; the pin's
+# arrival is aimed at the registers' mean less the block's insertion delay (ps)
+proc hang_block_clocks {detached clock insertion_ps buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  # the tree's own delays, whatever the constraints read so far say
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [register_clock_arrivals $clock] mean
+  set target [expr {$mean - $insertion_ps}]
+  puts [format "block clocks: registers of %s at %.1f ps mean, block pins aimed at %.1f ps" $clock $mean $target]
+  # first guess: the buffer and its wire from the driver cost a fixed delay and a delay a micron
+  set fixed_ps 35.0
+  set per_um 0.4
+  set hung {}
+  foreach item $detached {
+    lassign $item iterm root
+    lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    foreach candidate [clock_tree_nets $root] {
+      lassign $candidate net driver
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+      set pin [get_pins [[$driver getInst] getName]/Y]
+      lappend candidates [list $net [get_property $pin arrival_max_rise] $distance]
+    }
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock_net]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    # next to the pin, on the spine side
+    set core [$block getCoreArea]
+    set inward [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? -2 : 2}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y + $inward * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend hung [list $iterm $buffer $candidates 0.0]
+  }
+  # two rounds: the second corrects each pin's guess by what the first one gave
+  foreach round {1 2} {
+    set next {}
+    foreach item $hung {
+      lassign $item iterm buffer candidates correction
+      set best ""
+      set best_error 0
+      foreach candidate $candidates {
+        lassign $candidate net arrival distance
+        set error [expr {abs($arrival + $fixed_ps + $per_um * $distance + $correction - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      lassign $best net arrival distance
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      lappend next [list $iterm $buffer $candidates $correction [expr {$arrival + $fixed_ps + $per_um * $distance + $correction}] [$net getName]]
+    }
+    estimate_parasitics -placement
+    set hung {}
+    foreach item $next {
+      lassign $item iterm buffer candidates correction guess net_name
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set arrival [get_property $pin arrival_max_rise]
+      puts [format "round %d: %s on %s, pin at %.1f ps (guess %.1f), flops at about %.1f ps" $round \
+        [[$iterm getInst] getName] $net_name $arrival $guess [expr {$arrival + $insertion_ps}]]
+      lappend hung [list $iterm $buffer $candidates [expr {$correction + $arrival - $guess}]]
+    }
+  }
+  return [llength $hung]
+}
+
+# the mean of a hardened block's minimum and maximum clock tree paths (rise) in a Liberty file, ps
+proc block_insertion_delay {liberty pin} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    fail "no pin $pin in $liberty"
+  }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      fail "no $kind for $pin in $liberty"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# hold repair, with the block's hold buffer cells free for it alone
+proc repair_hold {margin options} {
+  global hold_buffer_cells main_vt
+  foreach cell $hold_buffer_cells {
+    unset_dont_use [get_lib_cells */[cell_name $cell $main_vt]]
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
+  if {[llength $hold_buffer_cells] > 0} {
+    set_dont_use [dont_use_cells]
   }
 }

@@ -5,8 +5,7 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 open_block $::env(BLOCK)
 read_libraries
 read_db [file join $build_dir $::env(STAGE).odb]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+route_layers
 global_route -congestion_iterations 2 -allow_congestion -verbose \
   -congestion_report_file [file join $build_dir reports $::env(STAGE)_congestion.rpt]
 

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > [file join $build_dir reports 4_cts_skew.rpt]
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10 -verbose
 detailed_placement
 check_legal 4_cts
 global_connect

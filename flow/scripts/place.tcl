@@ -30,6 +30,14 @@ estimate_parasitics -placement
 
 # electrical repair
 buffer_ports -inputs -outputs -buffer_cell [cell_name BUFx4f $main_vt]
+# ports whose wires run down a channel get their fixed repeaters, from the port to the spine
+foreach item $channel_ports {
+  lassign $item channel size patterns
+  foreach port [ports_matching $patterns] {
+    channel_repeaters $port $channel [cell_name $size $main_vt]
+  }
+  puts "channel $channel: [llength [ports_matching $patterns]] ports of $patterns, [llength [channel_bands $channel]] repeaters each"
+}
 estimate_parasitics -placement
 # Repair builds a Steiner tree and updates delays for each buffer it adds, and every load it resizes
 # on a wide net makes the timer reduce that net's whole tree again. On the top, with 15,700 scan
@@ -48,10 +56,12 @@ if {$placement_fanout_limit > 0} {
     }
   }
   global_placement -timing_driven {*}$placement_options
+  puts "channel fill: [close_channels [list [cell_name FILLER $main_vt] [cell_name FILLERxp5 $main_vt]]] fillers"
   save_stage 3_2_timing_place
   estimate_parasitics -placement
   repair_design
 } else {
+  close_channels [list [cell_name FILLER $main_vt] [cell_name FILLERxp5 $main_vt]]
   repair_design
   rebuffer_wide_nets $wide
 }

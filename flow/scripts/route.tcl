@@ -4,12 +4,12 @@ load_stage 4_cts 1
 
 # layers
 # The clock routes from M4 up, and no signal goes above the block's top routing layer.
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set detail_layers [route_layers]
 
 # global route
 pin_access
 global_route -congestion_report_file [file join $build_dir reports 5_congestion.rpt] -verbose
+check_ceiling_guides
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
 
@@ -19,10 +19,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
-repair_timing -hold -hold_margin $route_hold_margin_ps -verbose
+repair_hold $route_hold_margin_ps -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt]
+check_ceiling_guides
 global_connect
 estimate_parasitics -global_routing
 save_stage 5_1_global_route
@@ -37,13 +38,13 @@ if {$setup_slack < $route_setup_gate_ps} {
 
 # detailed route
 detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] \
-  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1
+  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1 {*}$detail_layers
 
 # antennas
 set rounds 0
 while {[check_antennas -report_file [file join $build_dir reports 5_antennas.rpt]] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1
+  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1 {*}$detail_layers
   incr rounds
 }
 

@@ -50,6 +50,10 @@ module fused_egress #(
   logic                    present;
   logic                    output_free;
   logic                    output_valid;
+  logic                    stage_ready;
+  logic                    skid_valid;
+  logic                    port_valid;
+  logic                    port_free;
 
   // Six entries are enough for an open consumer. A pixel begins with at most the
   // last two beats of the previous one still waiting, and it needs four.
@@ -58,7 +62,7 @@ module fused_egress #(
   // beats of an aborted frame are dropped at the head unless their pixel is on the port
   assign head_ready = used[head] & filled[head];
   assign discard = head_ready & dropped[head] & ~pixel_open;
-  assign output_free = ~output_valid | fused_tready;
+  assign output_free = ~output_valid | stage_ready;
   assign present = head_ready & ~(dropped[head] & ~pixel_open) & output_free;
 
   always_ff @(posedge clk) begin
@@ -145,13 +149,11 @@ module fused_egress #(
       if (present) begin
         output_valid <= 1'b1;
         pixel_open <= ~meta_pixel_end[head];
-      end else if (fused_tready) begin
+      end else if (stage_ready) begin
         output_valid <= 1'b0;
       end
     end
   end
-
-  assign fused_tvalid = output_valid & port_rst_n;
 
   logic output_clk;
 
@@ -171,17 +173,95 @@ module fused_egress #(
     tdata_inverted <= ~entry_data[head];
   end
 
-  assign fused_tdata = ~tdata_inverted;
-
   // side-band bits are known from reset on, so a consumer never sees an unknown mark
+  logic [15:0] output_tuser;
+  logic        output_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_tuser <= '0;
+      output_tlast <= 1'b0;
+    end else if (present) begin
+      output_tuser <= {meta_number[head], 6'd0, meta_strip_start[head], meta_frame_start[head]};
+      output_tlast <= meta_last[head];
+    end
+  end
+
+  // port stage
+  // fused_tready comes from the north edge late in the cycle, so it steers only the port register
+  // and a one-beat skid register behind it. The output register above sees the skid's state,
+  // which is a flop: it may pass a beat on whenever the skid is empty. While the consumer is
+  // ready the skid stays empty and a beat leaves every cycle; when the port stalls, the beat on
+  // its way lands in the skid and goes out first once the port is free.
+  assign stage_ready = ~skid_valid;
+  assign port_free = ~port_valid | fused_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        port_valid <= skid_valid | output_valid;
+        skid_valid <= 1'b0;
+      end else if (output_valid && !skid_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // The skid copies the output register whenever it is empty, so its gate needs no fused_tready.
+  logic         skid_clk;
+  logic [127:0] skid_inverted;
+  logic [15:0]  skid_tuser;
+  logic         skid_tlast;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (output_valid & ~skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_inverted <= tdata_inverted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_tuser <= '0;
+      skid_tlast <= 1'b0;
+    end else if (output_valid && !skid_valid) begin
+      skid_tuser <= output_tuser;
+      skid_tlast <= output_tlast;
+    end
+  end
+
+  logic         port_clk;
+  logic [127:0] port_inverted;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_free & (skid_valid | output_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_inverted <= skid_valid ? skid_inverted : tdata_inverted;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fused_tuser <= '0;
       fused_tlast <= 1'b0;
-    end else if (present) begin
-      fused_tuser <= {meta_number[head], 6'd0, meta_strip_start[head], meta_frame_start[head]};
-      fused_tlast <= meta_last[head];
+    end else if (port_free && (skid_valid || output_valid)) begin
+      fused_tuser <= skid_valid ? skid_tuser : output_tuser;
+      fused_tlast <= skid_valid ? skid_tlast : output_tlast;
     end
   end
+
+  assign fused_tvalid = port_valid & port_rst_n;
+  assign fused_tdata = ~port_inverted;
 
 endmodule
