@@ -97,6 +97,12 @@ set channel_step 45.0
 set top_routing_layer M7
 # M8 is offered to the global router at no capacity, so that it sees M7 free over the partitions.
 set route_ceiling_layer M8
+# The quick global routes of the placed top leave some 1,900 overflow, all in single gcell columns
+# over the partitions where a strap's column holds four stream wires on three tracks, and M7 has
+# no layer beside it there to step aside on (run r15). The routing stage goes on with that
+# overflow, and the detailed router, which moves wires by the track, has to clear it: any
+# violation it leaves fails the stage.
+set global_route_options {-allow_congestion}
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000

@@ -8,6 +8,10 @@ proc open_block {block} {
   set ::repair_setup_options {}
   # a layer the global router may see above the top routing layer, at no capacity (see route_layers)
   set ::route_ceiling_layer {}
+  # global-route adjustments of single layers, over the default of 0.25: {layer value ...}
+  set ::route_layer_adjustments {}
+  # options of the routing stage's first global route
+  set ::global_route_options {}
   # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)
   set ::channel_ports {}
   set ::channel_step 45.0
@@ -636,16 +640,21 @@ proc buffer_macro_clocks {master pin buffer distance} {
 # a ceiling layer gives the router that layer at no capacity; a guide on it fails the stage, and
 # the detailed router stops at the top routing layer.
 proc route_layers {} {
-  global top_routing_layer route_ceiling_layer
+  global top_routing_layer route_ceiling_layer route_layer_adjustments
   if {$route_ceiling_layer eq ""} {
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
     set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-    return {}
+    set detail_layers {}
+  } else {
+    set_routing_layers -signal M2-$route_ceiling_layer -clock M4-$route_ceiling_layer
+    set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+    set_global_routing_layer_adjustment $route_ceiling_layer 1.0
+    set detail_layers [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
   }
-  set_routing_layers -signal M2-$route_ceiling_layer -clock M4-$route_ceiling_layer
-  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-  set_global_routing_layer_adjustment $route_ceiling_layer 1.0
-  return [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
+  foreach {layer value} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $value
+  }
+  return $detail_layers
 }
 
 # fails when a global-route guide lies on the ceiling layer
@@ -1157,4 +1166,119 @@ proc repair_hold {margin options} {
   if {[llength $hold_buffer_cells] > 0} {
     set_dont_use [dont_use_cells]
   }
+}
+
+# clock gates
+# The tree builder takes every clock gate as a sink of its own tree and balances that tree's roots,
+# not the registers below the gates, so gated registers can come out well ahead of the ungated
+# ones. Each gate whose registers are early on average by more than a step gets a chain of buffers
+# in front of its clock pin, sized by the measured delay of the buffer, in rounds.
+
+# the clock gate of a register clock pin: the ICG whose gated net reaches it through buffers, or
+# NULL on the ungated tree
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# {ungated_mean {gate {mean count}} ...}: register clock arrivals at slow, ps
+proc gated_arrivals {clock} {
+  set ungated {}
+  set gated [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    set gate [clock_gate_of $iterm]
+    if {$gate eq "NULL"} {
+      lappend ungated $time
+    } else {
+      dict lappend gated [$gate getName] $time
+    }
+  }
+  if {[llength $ungated] == 0} {
+    fail "no ungated register on $clock"
+  }
+  set means [dict create]
+  dict for {name times} $gated {
+    dict set means $name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] $means]
+}
+
+proc balance_clock_gates {clock buffer_master step_ps rounds} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  set buffer_delay 0
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [gated_arrivals $clock] target means
+    set early 0
+    set worst 0
+    dict for {name item} $means {
+      lassign $item mean count
+      set worst [expr {max($worst, $target - $mean)}]
+      if {$target - $mean > $step_ps} {
+        incr early
+      }
+    }
+    puts [format "clock gates, round %d: ungated registers at %.1f ps, %d of %d gates early by more than %.0f ps, the earliest by %.1f ps" \
+      $round $target $early [dict size $means] $step_ps $worst]
+    if {$early == 0} {
+      break
+    }
+    # the delay of one buffer, measured on the first chain
+    set chain_delay [expr {$buffer_delay > 0 ? $buffer_delay : 25.0}]
+    dict for {name item} $means {
+      lassign $item mean count
+      set count [expr {int(floor(($target - $mean) / $chain_delay + 0.5))}]
+      if {$target - $mean <= $step_ps || $count < 1} {
+        continue
+      }
+      set gate [$block findInst $name]
+      lassign [$gate getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer_name gate_balance_[incr ::gate_balance_index]
+        insert_buffer -buffer_cell $buffer_master -load_pins [list [get_pins [$gate getName]/CLK]] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        incr inserted
+        if {$buffer_delay == 0} {
+          # the tool adds a number to the name, so the buffer is found as the gate's driver
+          estimate_parasitics -placement
+          set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+          set pin_in [get_pins [$buffer getName]/A]
+          set pin_out [get_pins [$buffer getName]/Y]
+          set buffer_delay [expr {[get_property $pin_out arrival_max_rise] - [get_property $pin_in arrival_max_rise]}]
+          puts [format "clock gates: one %s adds %.1f ps" $buffer_master $buffer_delay]
+        }
+      }
+    }
+  }
+  return $inserted
 }

@@ -8,7 +8,7 @@ set detail_layers [route_layers]
 
 # global route
 pin_access
-global_route -congestion_report_file [file join $build_dir reports 5_congestion.rpt] -verbose
+global_route -congestion_report_file [file join $build_dir reports 5_congestion.rpt] -verbose {*}$global_route_options
 check_ceiling_guides
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
