@@ -103,6 +103,12 @@ set route_ceiling_layer M8
 # overflow, and the detailed router, which moves wires by the track, has to clear it: any
 # violation it leaves fails the stage.
 set global_route_options {-allow_congestion}
+# On the global route's wires the top's first pass starts at -596.7 ps setup and -398.1 ps hold,
+# with TNS of -415 ns and -446 ns, from the clock tree's trunk nets (run r15); the stage's repair
+# of slew and capacitance had not finished its first pass after 12 minutes. This pass routes the
+# tree as built, to give the layout's other sign-off results, and the repair waits for a tree
+# that holds on routed wires.
+set route_repair 0
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000

@@ -10,8 +10,9 @@ proc open_block {block} {
   set ::route_ceiling_layer {}
   # global-route adjustments of single layers, over the default of 0.25: {layer value ...}
   set ::route_layer_adjustments {}
-  # options of the routing stage's first global route
+  # options of the routing stage's first global route, and whether the stage repairs on its wires
   set ::global_route_options {}
+  set ::route_repair 1
   # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)
   set ::channel_ports {}
   set ::channel_step 45.0

@@ -13,17 +13,21 @@ check_ceiling_guides
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
 
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt]
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
-repair_hold $route_hold_margin_ps -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt]
-check_ceiling_guides
+if {$route_repair} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt]
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
+  repair_hold $route_hold_margin_ps -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt]
+  check_ceiling_guides
+} else {
+  puts "repair on the global route's wires is off for this block"
+}
 global_connect
 estimate_parasitics -global_routing
 save_stage 5_1_global_route
