@@ -1040,10 +1040,21 @@ first placed netlist and is fixed at RTL freeze.
 
 The implemented partition is 100.386 um by 177.120 um, at 54.0% of its
 rows after placement. The spine height follows from the top's cell area at
-60% utilization of the spine, which gives 126.9 um for the current netlist
-and a die of 222.840 um by 501.660 um (111,791 um2). RTL freeze is not
-declared yet: the top is placed and has its clock tree but is not routed,
-and its gate-level simulation has just found a fault in the RTL (run r12).
+60% utilization of the spine, which gives 127.98 um for the current netlist
+and a die of 222.840 um by 502.740 um (112,031 um2). Standard cells stand
+in the spine only, apart from the repeaters of the channel ports (below).
+RTL freeze is not declared yet: the top's first routed pass misses its
+timing by hundreds of picoseconds through its clock tree (run r15), and the
+last RTL change, the fused egress's port stage, came from its placement
+(run r14).
+
+The ports of the north and south edges that do not cross the partitions run
+down the channels between them: clock and reset in the north channel, the
+ring, ring_clk and scan in the south one. Each channel has bands of four rows
+at most 45 um apart, six a channel, under a hard placement blockage until
+the placer is done and then filled, and each such port has a fixed repeater
+in every band (``BUFx12`` on the clocks). The core clock reaches the spine
+through its six repeaters at about 190 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -1070,6 +1081,13 @@ and its gate-level simulation has just found a fault in the RTL (run r12).
 The link's first stage sits about one third of the way from the west edge and
 its second stage about two thirds, so each of the three cycles from edge to
 edge covers about 74 um. The clock root of core_clk is at the spine centre.
+
+The tree is built for the top's registers and clock gates alone. The
+partitions' clock pins are kept off it and hung afterwards, each through a
+buffer of its own, on the tree net whose arrival brings the partition's
+flops (its pin plus the insertion delay of its view, 347 ps at SS) level
+with the mean of the top's registers. The SRAMs' clock pins are hung on the
+nearest leaf of the register tree, each through a buffer of its own.
 
 Power grid and IR drop
 ----------------------

@@ -162,6 +162,19 @@ something. Times are from the machine of the run, on eight threads.
      - 2,204 (quick route)
      - not run
      - n/a
+   * - r15
+     - dfa_top
+     - 3171164, 85c588a
+     - placement, clock tree, global route; detailed routing of the first
+       pass without repair
+     - -43.9 placed, -324.0 after the clock tree, -596.7 on the global
+       route (SS)
+     - -1,275 placed, -73,260 after the clock tree
+     - met at SS and FF after the clock tree (6,941 hold buffers); -398.1
+       on the global route
+     - 0 (full global route)
+     - pending
+     - 112,031 um2 die, 83,366 cells after the clock tree
 
 Records
 -------
@@ -180,3 +193,4 @@ Records
 * r12, the top's netlist in gate-level simulation: r12-top-gate-simulation.rst
 * r13, the fixed top placed with rows in the spine only: r13-top-spine-rows.rst
 * r14, the top's routing layers, clock entry and partition clocks: r14-top-layers-and-clock-entry.rst
+* r15, the top placed, given its clock tree and routed, first pass: r15-top-first-route.rst

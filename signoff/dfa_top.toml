@@ -110,8 +110,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are added in the layout, and functional mode holds scan_en low"
 
-# bumps of the 222.840 x 501.660 um outline, from reports/bump_sources.txt of the pdn step
+# bumps of the 222.840 x 502.740 um outline, from reports/bump_sources.txt of the pdn step
 [power]
 macro_mw.fakeram7_64x256 = 1.0
-sources.VDD = [["M9", 33.920, 40.830], ["M9", 33.920, 50.830], ["M9", 33.920, 60.830], ["M9", 43.920, 40.830], ["M9", 43.920, 50.830], ["M9", 43.920, 60.830], ["M9", 33.920, 140.830], ["M9", 33.920, 150.830], ["M9", 33.920, 160.830], ["M9", 43.920, 140.830], ["M9", 43.920, 150.830], ["M9", 43.920, 160.830], ["M9", 33.920, 240.830], ["M9", 33.920, 250.830], ["M9", 33.920, 260.830], ["M9", 43.920, 240.830], ["M9", 43.920, 250.830], ["M9", 43.920, 260.830], ["M9", 33.920, 340.830], ["M9", 33.920, 350.830], ["M9", 33.920, 360.830], ["M9", 43.920, 340.830], ["M9", 43.920, 350.830], ["M9", 43.920, 360.830], ["M9", 33.920, 440.830], ["M9", 33.920, 450.830], ["M9", 33.920, 460.830], ["M9", 43.920, 440.830], ["M9", 43.920, 450.830], ["M9", 43.920, 460.830], ["M9", 83.920, 90.830], ["M9", 83.920, 100.830], ["M9", 83.920, 110.830], ["M9", 93.920, 90.830], ["M9", 93.920, 100.830], ["M9", 93.920, 110.830], ["M9", 83.920, 190.830], ["M9", 83.920, 200.830], ["M9", 83.920, 210.830], ["M9", 93.920, 190.830], ["M9", 93.920, 200.830], ["M9", 93.920, 210.830], ["M9", 83.920, 290.830], ["M9", 83.920, 300.830], ["M9", 83.920, 310.830], ["M9", 93.920, 290.830], ["M9", 93.920, 300.830], ["M9", 93.920, 310.830], ["M9", 83.920, 390.830], ["M9", 83.920, 400.830], ["M9", 83.920, 410.830], ["M9", 93.920, 390.830], ["M9", 93.920, 400.830], ["M9", 93.920, 410.830], ["M9", 133.920, 40.830], ["M9", 133.920, 50.830], ["M9", 133.920, 60.830], ["M9", 143.920, 40.830], ["M9", 143.920, 50.830], ["M9", 143.920, 60.830], ["M9", 133.920, 140.830], ["M9", 133.920, 150.830], ["M9", 133.920, 160.830], ["M9", 143.920, 140.830], ["M9", 143.920, 150.830], ["M9", 143.920, 160.830], ["M9", 133.920, 240.830], ["M9", 133.920, 250.830], ["M9", 133.920, 260.830], ["M9", 143.920, 240.830], ["M9", 143.920, 250.830], ["M9", 143.920, 260.830], ["M9", 133.920, 340.830], ["M9", 133.920, 350.830], ["M9", 133.920, 360.830], ["M9", 143.920, 340.830], ["M9", 143.920, 350.830], ["M9", 143.920, 360.830], ["M9", 133.920, 440.830], ["M9", 133.920, 450.830], ["M9", 133.920, 460.830], ["M9", 143.920, 440.830], ["M9", 143.920, 450.830], ["M9", 143.920, 460.830], ["M9", 183.920, 90.830], ["M9", 183.920, 100.830], ["M9", 183.920, 110.830], ["M9", 193.920, 90.830], ["M9", 193.920, 100.830], ["M9", 193.920, 110.830], ["M9", 183.920, 190.830], ["M9", 183.920, 200.830], ["M9", 183.920, 210.830], ["M9", 193.920, 190.830], ["M9", 193.920, 200.830], ["M9", 193.920, 210.830], ["M9", 183.920, 290.830], ["M9", 183.920, 300.830], ["M9", 183.920, 310.830], ["M9", 193.920, 290.830], ["M9", 193.920, 300.830], ["M9", 193.920, 310.830], ["M9", 183.920, 390.830], ["M9", 183.920, 400.830], ["M9", 183.920, 410.830], ["M9", 193.920, 390.830], ["M9", 193.920, 400.830], ["M9", 193.920, 410.830]]
-sources.VSS = [["M9", 28.920, 90.830], ["M9", 28.920, 100.830], ["M9", 28.920, 110.830], ["M9", 38.920, 90.830], ["M9", 38.920, 100.830], ["M9", 38.920, 110.830], ["M9", 28.920, 190.830], ["M9", 28.920, 200.830], ["M9", 28.920, 210.830], ["M9", 38.920, 190.830], ["M9", 38.920, 200.830], ["M9", 38.920, 210.830], ["M9", 28.920, 290.830], ["M9", 28.920, 300.830], ["M9", 28.920, 310.830], ["M9", 38.920, 290.830], ["M9", 38.920, 300.830], ["M9", 38.920, 310.830], ["M9", 28.920, 390.830], ["M9", 28.920, 400.830], ["M9", 28.920, 410.830], ["M9", 38.920, 390.830], ["M9", 38.920, 400.830], ["M9", 38.920, 410.830], ["M9", 78.920, 40.830], ["M9", 78.920, 50.830], ["M9", 78.920, 60.830], ["M9", 88.920, 40.830], ["M9", 88.920, 50.830], ["M9", 88.920, 60.830], ["M9", 78.920, 140.830], ["M9", 78.920, 150.830], ["M9", 78.920, 160.830], ["M9", 88.920, 140.830], ["M9", 88.920, 150.830], ["M9", 88.920, 160.830], ["M9", 78.920, 240.830], ["M9", 78.920, 250.830], ["M9", 78.920, 260.830], ["M9", 88.920, 240.830], ["M9", 88.920, 250.830], ["M9", 88.920, 260.830], ["M9", 78.920, 340.830], ["M9", 78.920, 350.830], ["M9", 78.920, 360.830], ["M9", 88.920, 340.830], ["M9", 88.920, 350.830], ["M9", 88.920, 360.830], ["M9", 78.920, 440.830], ["M9", 78.920, 450.830], ["M9", 78.920, 460.830], ["M9", 88.920, 440.830], ["M9", 88.920, 450.830], ["M9", 88.920, 460.830], ["M9", 128.920, 90.830], ["M9", 128.920, 100.830], ["M9", 128.920, 110.830], ["M9", 138.920, 90.830], ["M9", 138.920, 100.830], ["M9", 138.920, 110.830], ["M9", 128.920, 190.830], ["M9", 128.920, 200.830], ["M9", 128.920, 210.830], ["M9", 138.920, 190.830], ["M9", 138.920, 200.830], ["M9", 138.920, 210.830], ["M9", 128.920, 290.830], ["M9", 128.920, 300.830], ["M9", 128.920, 310.830], ["M9", 138.920, 290.830], ["M9", 138.920, 300.830], ["M9", 138.920, 310.830], ["M9", 128.920, 390.830], ["M9", 128.920, 400.830], ["M9", 128.920, 410.830], ["M9", 138.920, 390.830], ["M9", 138.920, 400.830], ["M9", 138.920, 410.830], ["M9", 178.920, 40.830], ["M9", 178.920, 50.830], ["M9", 178.920, 60.830], ["M9", 188.920, 40.830], ["M9", 188.920, 50.830], ["M9", 188.920, 60.830], ["M9", 178.920, 140.830], ["M9", 178.920, 150.830], ["M9", 178.920, 160.830], ["M9", 188.920, 140.830], ["M9", 188.920, 150.830], ["M9", 188.920, 160.830], ["M9", 178.920, 240.830], ["M9", 178.920, 250.830], ["M9", 178.920, 260.830], ["M9", 188.920, 240.830], ["M9", 188.920, 250.830], ["M9", 188.920, 260.830], ["M9", 178.920, 340.830], ["M9", 178.920, 350.830], ["M9", 178.920, 360.830], ["M9", 188.920, 340.830], ["M9", 188.920, 350.830], ["M9", 188.920, 360.830], ["M9", 178.920, 440.830], ["M9", 178.920, 450.830], ["M9", 178.920, 460.830], ["M9", 188.920, 440.830], ["M9", 188.920, 450.830], ["M9", 188.920, 460.830]]
+sources.VDD = [["M9", 33.920, 41.370], ["M9", 33.920, 51.370], ["M9", 33.920, 61.370], ["M9", 43.920, 41.370], ["M9", 43.920, 51.370], ["M9", 43.920, 61.370], ["M9", 33.920, 141.370], ["M9", 33.920, 151.370], ["M9", 33.920, 161.370], ["M9", 43.920, 141.370], ["M9", 43.920, 151.370], ["M9", 43.920, 161.370], ["M9", 33.920, 241.370], ["M9", 33.920, 251.370], ["M9", 33.920, 261.370], ["M9", 43.920, 241.370], ["M9", 43.920, 251.370], ["M9", 43.920, 261.370], ["M9", 33.920, 341.370], ["M9", 33.920, 351.370], ["M9", 33.920, 361.370], ["M9", 43.920, 341.370], ["M9", 43.920, 351.370], ["M9", 43.920, 361.370], ["M9", 33.920, 441.370], ["M9", 33.920, 451.370], ["M9", 33.920, 461.370], ["M9", 43.920, 441.370], ["M9", 43.920, 451.370], ["M9", 43.920, 461.370], ["M9", 83.920, 91.370], ["M9", 83.920, 101.370], ["M9", 83.920, 111.370], ["M9", 93.920, 91.370], ["M9", 93.920, 101.370], ["M9", 93.920, 111.370], ["M9", 83.920, 191.370], ["M9", 83.920, 201.370], ["M9", 83.920, 211.370], ["M9", 93.920, 191.370], ["M9", 93.920, 201.370], ["M9", 93.920, 211.370], ["M9", 83.920, 291.370], ["M9", 83.920, 301.370], ["M9", 83.920, 311.370], ["M9", 93.920, 291.370], ["M9", 93.920, 301.370], ["M9", 93.920, 311.370], ["M9", 83.920, 391.370], ["M9", 83.920, 401.370], ["M9", 83.920, 411.370], ["M9", 93.920, 391.370], ["M9", 93.920, 401.370], ["M9", 93.920, 411.370], ["M9", 133.920, 41.370], ["M9", 133.920, 51.370], ["M9", 133.920, 61.370], ["M9", 143.920, 41.370], ["M9", 143.920, 51.370], ["M9", 143.920, 61.370], ["M9", 133.920, 141.370], ["M9", 133.920, 151.370], ["M9", 133.920, 161.370], ["M9", 143.920, 141.370], ["M9", 143.920, 151.370], ["M9", 143.920, 161.370], ["M9", 133.920, 241.370], ["M9", 133.920, 251.370], ["M9", 133.920, 261.370], ["M9", 143.920, 241.370], ["M9", 143.920, 251.370], ["M9", 143.920, 261.370], ["M9", 133.920, 341.370], ["M9", 133.920, 351.370], ["M9", 133.920, 361.370], ["M9", 143.920, 341.370], ["M9", 143.920, 351.370], ["M9", 143.920, 361.370], ["M9", 133.920, 441.370], ["M9", 133.920, 451.370], ["M9", 133.920, 461.370], ["M9", 143.920, 441.370], ["M9", 143.920, 451.370], ["M9", 143.920, 461.370], ["M9", 183.920, 91.370], ["M9", 183.920, 101.370], ["M9", 183.920, 111.370], ["M9", 193.920, 91.370], ["M9", 193.920, 101.370], ["M9", 193.920, 111.370], ["M9", 183.920, 191.370], ["M9", 183.920, 201.370], ["M9", 183.920, 211.370], ["M9", 193.920, 191.370], ["M9", 193.920, 201.370], ["M9", 193.920, 211.370], ["M9", 183.920, 291.370], ["M9", 183.920, 301.370], ["M9", 183.920, 311.370], ["M9", 193.920, 291.370], ["M9", 193.920, 301.370], ["M9", 193.920, 311.370], ["M9", 183.920, 391.370], ["M9", 183.920, 401.370], ["M9", 183.920, 411.370], ["M9", 193.920, 391.370], ["M9", 193.920, 401.370], ["M9", 193.920, 411.370]]
+sources.VSS = [["M9", 28.920, 91.370], ["M9", 28.920, 101.370], ["M9", 28.920, 111.370], ["M9", 38.920, 91.370], ["M9", 38.920, 101.370], ["M9", 38.920, 111.370], ["M9", 28.920, 191.370], ["M9", 28.920, 201.370], ["M9", 28.920, 211.370], ["M9", 38.920, 191.370], ["M9", 38.920, 201.370], ["M9", 38.920, 211.370], ["M9", 28.920, 291.370], ["M9", 28.920, 301.370], ["M9", 28.920, 311.370], ["M9", 38.920, 291.370], ["M9", 38.920, 301.370], ["M9", 38.920, 311.370], ["M9", 28.920, 391.370], ["M9", 28.920, 401.370], ["M9", 28.920, 411.370], ["M9", 38.920, 391.370], ["M9", 38.920, 401.370], ["M9", 38.920, 411.370], ["M9", 78.920, 41.370], ["M9", 78.920, 51.370], ["M9", 78.920, 61.370], ["M9", 88.920, 41.370], ["M9", 88.920, 51.370], ["M9", 88.920, 61.370], ["M9", 78.920, 141.370], ["M9", 78.920, 151.370], ["M9", 78.920, 161.370], ["M9", 88.920, 141.370], ["M9", 88.920, 151.370], ["M9", 88.920, 161.370], ["M9", 78.920, 241.370], ["M9", 78.920, 251.370], ["M9", 78.920, 261.370], ["M9", 88.920, 241.370], ["M9", 88.920, 251.370], ["M9", 88.920, 261.370], ["M9", 78.920, 341.370], ["M9", 78.920, 351.370], ["M9", 78.920, 361.370], ["M9", 88.920, 341.370], ["M9", 88.920, 351.370], ["M9", 88.920, 361.370], ["M9", 78.920, 441.370], ["M9", 78.920, 451.370], ["M9", 78.920, 461.370], ["M9", 88.920, 441.370], ["M9", 88.920, 451.370], ["M9", 88.920, 461.370], ["M9", 128.920, 91.370], ["M9", 128.920, 101.370], ["M9", 128.920, 111.370], ["M9", 138.920, 91.370], ["M9", 138.920, 101.370], ["M9", 138.920, 111.370], ["M9", 128.920, 191.370], ["M9", 128.920, 201.370], ["M9", 128.920, 211.370], ["M9", 138.920, 191.370], ["M9", 138.920, 201.370], ["M9", 138.920, 211.370], ["M9", 128.920, 291.370], ["M9", 128.920, 301.370], ["M9", 128.920, 311.370], ["M9", 138.920, 291.370], ["M9", 138.920, 301.370], ["M9", 138.920, 311.370], ["M9", 128.920, 391.370], ["M9", 128.920, 401.370], ["M9", 128.920, 411.370], ["M9", 138.920, 391.370], ["M9", 138.920, 401.370], ["M9", 138.920, 411.370], ["M9", 178.920, 41.370], ["M9", 178.920, 51.370], ["M9", 178.920, 61.370], ["M9", 188.920, 41.370], ["M9", 188.920, 51.370], ["M9", 188.920, 61.370], ["M9", 178.920, 141.370], ["M9", 178.920, 151.370], ["M9", 178.920, 161.370], ["M9", 188.920, 141.370], ["M9", 188.920, 151.370], ["M9", 188.920, 161.370], ["M9", 178.920, 241.370], ["M9", 178.920, 251.370], ["M9", 178.920, 261.370], ["M9", 188.920, 241.370], ["M9", 188.920, 251.370], ["M9", 188.920, 261.370], ["M9", 178.920, 341.370], ["M9", 178.920, 351.370], ["M9", 178.920, 361.370], ["M9", 188.920, 341.370], ["M9", 188.920, 351.370], ["M9", 188.920, 361.370], ["M9", 178.920, 441.370], ["M9", 178.920, 451.370], ["M9", 178.920, 461.370], ["M9", 188.920, 441.370], ["M9", 188.920, 451.370], ["M9", 188.920, 461.370]]
