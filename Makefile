@@ -44,7 +44,7 @@ $(GROUP)/hash/place: $(GROUP)/2_floorplan.odb FORCE
 $(GROUP)/hash/cts: $(GROUP)/3_place.odb FORCE
 	$(call content_hash,$(GROUP)/3_place.odb flow/scripts/cts.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_FLOW)/clock.tcl $(GROUP_SDC),$(THREADS))
 $(GROUP)/hash/route: $(GROUP)/4_cts.odb FORCE
-	$(call content_hash,$(GROUP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_SDC),$(THREADS))
+	$(call content_hash,$(GROUP)/4_cts.odb flow/scripts/route.tcl flow/scripts/detail_route.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_SDC),$(THREADS))
 $(GROUP)/hash/final: $(GROUP)/5_route.odb FORCE
 	$(call content_hash,$(GROUP)/5_route.odb flow/scripts/finish.tcl $(LIB_TCL) $(GROUP_FLOW)/setup.tcl $(GROUP_FLOW)/eco.tcl $(GROUP_SDC),$(THREADS))
 $(GROUP)/hash/views: $(GROUP)/6_final.odb FORCE
@@ -121,7 +121,7 @@ TOP_VIEWS := $(GROUP)/dfa_group.lef $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_gro
 TOP_RUN = cd $(TOP) && BLOCK=dfa_top
 # The top's routing is the longest stage; it runs on ten threads, which leaves room for a sign-off
 # run or the checks beside it. The thread count is part of its hash, so a rerun repeats it exactly.
-TOP_ROUTE_THREADS ?= 10
+TOP_ROUTE_THREADS ?= 14
 
 .PHONY: top-synth top-floorplan top-place top-cts top-place-picture top-cts-picture top-place-congestion top-cts-congestion top-route top-final
 
@@ -133,8 +133,10 @@ $(TOP)/hash/place: $(TOP)/2_floorplan.odb FORCE
 	$(call content_hash,$(TOP)/2_floorplan.odb flow/scripts/place.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(THREADS))
 $(TOP)/hash/cts: $(TOP)/3_place.odb FORCE
 	$(call content_hash,$(TOP)/3_place.odb flow/scripts/cts.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock.tcl $(TOP_SDC),$(THREADS))
-$(TOP)/hash/route: $(TOP)/4_cts.odb FORCE
+$(TOP)/hash/global_route: $(TOP)/4_cts.odb FORCE
 	$(call content_hash,$(TOP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
+$(TOP)/hash/route: $(TOP)/5_1_global_route.odb FORCE
+	$(call content_hash,$(TOP)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
 $(TOP)/hash/final: $(TOP)/5_route.odb FORCE
 	$(call content_hash,$(TOP)/5_route.odb flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_SDC),$(THREADS))
 
@@ -152,8 +154,13 @@ $(TOP)/3_place.odb: $(TOP)/hash/place
 $(TOP)/4_cts.odb: $(TOP)/hash/cts
 	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/cts.tcl > logs/4_cts.log 2>&1
 
+# the top's global route, 35 minutes of it, is a stage of its own, so that detailed routing can
+# start again from it
+$(TOP)/5_1_global_route.odb: $(TOP)/hash/global_route
+	$(TOP_RUN) THREADS=$(TOP_ROUTE_THREADS) GLOBAL_ONLY=1 $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/route.tcl > logs/5_1_global_route.log 2>&1
+
 $(TOP)/5_route.odb: $(TOP)/hash/route
-	$(TOP_RUN) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/route.tcl > logs/5_route.log 2>&1
+	$(TOP_RUN) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/detail_route.tcl > logs/5_route.log 2>&1
 
 $(TOP)/6_final.odb: $(TOP)/hash/final
 	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/finish.tcl > logs/6_final.log 2>&1
@@ -207,6 +214,7 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
+top-global-route: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_route.odb
 top-gds: $(TOP)/6_final.gds
 top-picture: $(TOP)/reports/layout.png

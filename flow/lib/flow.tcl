@@ -639,23 +639,29 @@ proc buffer_macro_clocks {master pin buffer distance} {
 # layer when that layer is the last one it may use, so on the top M7 would have no capacity over
 # the partitions and the crossing wires went to the blocked M3 and M5 (run r13). A block that names
 # a ceiling layer gives the router that layer at no capacity; a guide on it fails the stage, and
-# the detailed router stops at the top routing layer.
+# the detailed router stops at the top routing layer (detail_route_layers).
 proc route_layers {} {
   global top_routing_layer route_ceiling_layer route_layer_adjustments
   if {$route_ceiling_layer eq ""} {
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
     set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-    set detail_layers {}
   } else {
     set_routing_layers -signal M2-$route_ceiling_layer -clock M4-$route_ceiling_layer
     set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
     set_global_routing_layer_adjustment $route_ceiling_layer 1.0
-    set detail_layers [list -bottom_routing_layer M2 -top_routing_layer $top_routing_layer]
   }
   foreach {layer value} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $value
   }
-  return $detail_layers
+}
+
+# the detailed router takes its layers from the same command: with a ceiling layer, signals and
+# clocks stop at the top routing layer once the global route is done
+proc detail_route_layers {} {
+  global top_routing_layer route_ceiling_layer
+  if {$route_ceiling_layer ne ""} {
+    set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  }
 }
 
 # fails when a global-route guide lies on the ceiling layer
@@ -684,7 +690,7 @@ proc check_ceiling_guides {} {
 
 proc repair_routed {setup_margin hold_margin {edits {}}} {
   global platform_dir build_dir
-  set detail_layers [route_layers]
+  route_layers
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   set block [ord::get_db_block]
   set before {}
@@ -738,7 +744,8 @@ proc repair_routed {setup_margin hold_margin {edits {}}} {
   # or two over capacity. The detailed router clears those, and its violations are counted.
   global_route -end_incremental -allow_congestion
   check_ceiling_guides
-  detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 0 {*}$detail_layers
+  detail_route_layers
+  detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 0
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
     fail "$violations routing violations after the repair"

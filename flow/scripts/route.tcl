@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 open_block $::env(BLOCK)
 load_stage 4_cts 1
+set route_session 1
 
 # layers
 # The clock routes from M4 up, and no signal goes above the block's top routing layer.
-set detail_layers [route_layers]
+route_layers
 
 # global route
 pin_access
@@ -40,21 +41,8 @@ if {$setup_slack < $route_setup_gate_ps} {
     $setup_slack $route_setup_gate_ps]
 }
 
-# detailed route
-detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] \
-  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1 {*}$detail_layers
-
-# antennas
-set rounds 0
-while {[check_antennas -report_file [file join $build_dir reports 5_antennas.rpt]] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1 {*}$detail_layers
-  incr rounds
+# A block whose detailed routing is a stage of its own stops here (detail_route.tcl).
+if {[info exists ::env(GLOBAL_ONLY)]} {
+  exit 0
 }
-
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  fail "$violations routing violations remain"
-}
-save_stage 5_route
-report_functional 5_route
+source [file join [file dirname [info script]] detail_route.tcl]

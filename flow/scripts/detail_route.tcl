@@ -1,0 +1,28 @@
+# Detailed routing and antenna repair. It runs in the routing stage's own session, or as a stage
+# of its own from the saved global route (GLOBAL_ONLY in the routing stage).
+if {![info exists ::route_session]} {
+  source [file join [file dirname [info script]] .. lib flow.tcl]
+  open_block $::env(BLOCK)
+  load_stage 5_1_global_route 1
+  route_layers
+}
+detail_route_layers
+
+# detailed route
+detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] \
+  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1
+
+# antennas
+set rounds 0
+while {[check_antennas -report_file [file join $build_dir reports 5_antennas.rpt]] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1
+  incr rounds
+}
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  fail "$violations routing violations remain"
+}
+save_stage 5_route
+report_functional 5_route
