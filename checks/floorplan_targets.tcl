@@ -355,7 +355,9 @@ if {$scan_flops > 0 && $chained != $scan_flops} {
 # routing layers: the flow's setting, and the wires where the block is routed
 set route_script [file join $root flow scripts route.tcl]
 set layer_top $targets($level,signal_top)
-set setting [exec grep -h "set_routing_layers" $route_script {*}[glob -nocomplain [file join $root flow $level *.tcl]]]
+# the routing stage sets its layers through the flow library's route_layers
+set setting [exec grep -h "set_routing_layers" $route_script [file join $root flow lib flow.tcl] \
+  {*}[glob -nocomplain [file join $root flow $level *.tcl]]]
 if {![regexp -- "-signal \[^ \]*-$layer_top\\M" $setting] && ![regexp -- {-signal [^ ]*-\$} $setting]} {
   fail_item "the flow's signal layers do not end at $layer_top: $setting"
 } else {
