@@ -173,7 +173,7 @@ something. Times are from the machine of the run, on eight threads.
      - met at SS and FF after the clock tree (6,941 hold buffers); -398.1
        on the global route
      - 0 (full global route)
-     - pending
+     - 30,742 at 70% of the detailed router's first pass, stopped
      - 112,031 um2 die, 83,366 cells after the clock tree
 
 Records

@@ -1,10 +1,9 @@
 r15: the top placed, given its clock tree and routed, first pass
 ================================================================
 
-``make top-place``, ``make top-cts`` and ``make top-route`` ran on the
-scripts of commit 3171164 (placement and clock tree) and of the commit that
-adds this record (routing), eight threads for placement and the clock tree
-and 14 for routing. The netlist is the one of r14, with the fused egress's
+``make top-place`` and ``make top-cts`` ran on the scripts of commit 3171164
+on eight threads, the global route on those of 85c588a and the detailed
+route on those of d0f99a7, both on 14 threads. The netlist is the one of r14, with the fused egress's
 port stage (63,427 cells synthesized).
 
 Placement
@@ -100,3 +99,35 @@ then had not finished its first pass after 12 minutes, and the run was
 stopped. This pass routes without the repair (``route_repair 0`` in the
 top's setup), so that the layout's other sign-off results are known; the
 repair waits for a tree that holds on routed wires.
+
+Detailed route
+--------------
+
+The first routing run stopped after its global route, at the detailed
+router's first call:
+
+::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+This version of the detailed router takes its layers from
+``set_routing_layers`` alone. The flow now narrows that setting to M2-M7 once
+the global route is done, and the top's detailed routing became a stage of
+its own (``detail_route.tcl``), started from the saved global route
+(``5_1_global_route.odb``) instead of repeating its 35 minutes.
+
+The detailed router's first pass over the top reported, on 14 threads:
+
+::
+
+   Completing 20% with 8007 violations.
+   Completing 40% with 20376 violations.
+   Completing 50% with 20376 violations.
+       elapsed time = 00:25:50, memory = 15935.80 (MB).
+   Completing 60% with 25021 violations.
+   Completing 70% with 30742 violations.
+
+The run was stopped at 70% of its first pass, after about 50 minutes, so
+that the session's results could land; the top has no routed database, GDS or sign-off run yet.
+Where the violations lie was not read: the router writes its report only at
+the end of a pass.
