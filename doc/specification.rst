@@ -965,7 +965,7 @@ stable against small changes.
    * - dfa_top
      - 18,000
      - 75,656 (22,082 flip-flops)
-     - 63,179 (15,834 flip-flops)
+     - 63,427 (16,114 flip-flops)
      - 36,000
 
 The partition's count fell when its carry-save trees were flattened into the
@@ -978,7 +978,8 @@ complement of their data, so no inverter stands between a flop with an
 inverting output and its pin. It rose again, from 60,717 to 63,179 cells,
 when the read of the softmax exponent table was fixed: its index had been
 widened before it was complemented, so synthesis had found the read
-undefined and dropped the table.
+undefined and dropped the table. The fused egress's port stage (fused
+stream, above) added 248 cells and 280 flip-flops (run r14).
 
 Floorplan and clocking
 ----------------------
