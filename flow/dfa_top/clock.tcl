@@ -37,6 +37,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list [lmap size {BUFx4 BUFx6f BUFx8 BUFx12} {cell_name $size $main_vt}] \
   -root_buf [cell_name BUFx12 $main_vt]
 
+# clock gates
+remove_delay_buffers
+pull_gated_roots
+detailed_placement
+balance_clock_gates $clock_port [cell_name BUFx4 $main_vt] 15.0 3
+
 attach_macro_clocks $sram_clocks $register_sinks
 hang_block_clocks $group_clocks $clock_port [block_insertion_delay [macro_lib dfa_group] $clock_port] \
   [cell_name BUFx8 $main_vt]

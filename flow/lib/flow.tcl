@@ -1061,15 +1061,18 @@ proc clock_tree_nets {root} {
       if {$next eq "NULL"} {
         continue
       }
-      lappend found [list $next $output]
+      # a fixed net, such as a channel repeater's, takes no new load
+      if {![$next isDoNotTouch]} {
+        lappend found [list $next $output]
+      }
       lappend queue $next
     }
   }
   return $found
 }
 
-# hangs each detached block clock pin {iterm root_net} on the tree below its root net; the pin's
-# arrival is aimed at the registers' mean less the block's insertion delay (ps)
+# hangs each detached block clock pin {iterm root_net} on its root net or the tree below it; the
+# pin's arrival is aimed at the registers' mean less the block's insertion delay (ps)
 proc hang_block_clocks {detached clock insertion_ps buffer_master} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -1088,22 +1091,19 @@ proc hang_block_clocks {detached clock insertion_ps buffer_master} {
     lassign $item iterm root
     lassign [$iterm getAvgXY] found x y
     set candidates {}
-    foreach candidate [clock_tree_nets $root] {
+    foreach candidate [concat [list [list $root [$root getFirstOutput]]] [clock_tree_nets $root]] {
       lassign $candidate net driver
       lassign [$driver getAvgXY] found dx dy
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
       set pin [get_pins [[$driver getInst] getName]/Y]
-      lappend candidates [list $net [get_property $pin arrival_max_rise] $distance]
+      lappend candidates [list $net [get_property $pin arrival_max_rise] $distance [list $dx $dy]]
     }
     set name [[$iterm getInst] getName]
     set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock_net]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    # next to the pin, on the spine side
-    set core [$block getCoreArea]
-    set inward [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? -2 : 2}]
-    $buffer setLocation [expr {int($x)}] [expr {int($y + $inward * $dbu)}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     lappend hung [list $iterm $buffer $candidates 0.0]
   }
@@ -1122,7 +1122,11 @@ proc hang_block_clocks {detached clock insertion_ps buffer_master} {
           set best_error $error
         }
       }
-      lassign $best net arrival distance
+      # halfway between the net's driver and the pin, so that neither wire is long
+      lassign $best net arrival distance driver_location
+      lassign $driver_location dx dy
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation [expr {int(($x + $dx) / 2)}] [expr {int(($y + $dy) / 2)}]
       set input [$buffer findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
@@ -1235,6 +1239,66 @@ proc gated_arrivals {clock} {
     dict set means $name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
   }
   return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] $means]
+}
+
+# The tree builder balances its macro tree of clock gates against the register tree by chaining
+# delay buffers, sized by its own estimate of the gates' trees. On the top that estimate was far
+# too high: 169 buffers put the ungated registers at 899.5 ps and the gated ones 122 ps earlier
+# (run r15). The chains are taken out and the gates balanced by measured arrivals instead.
+proc remove_delay_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "clock gates: $removed delay buffers of the tree builder removed"
+  return $removed
+}
+
+# The root buffer of a gate's tree stands at the centre of its registers, up to 100 um from the
+# gate, and the gate's weak output then reached it with up to 175 ps of slew. Each root buffer is
+# moved next to its gate, to drive the long wire itself.
+proc pull_gated_roots {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr moved
+  }
+  puts "clock gates: $moved tree roots moved next to their gates"
+  return $moved
 }
 
 proc balance_clock_gates {clock buffer_master step_ps rounds} {
