@@ -97,22 +97,33 @@ set channel_step 45.0
 set top_routing_layer M7
 # M8 is offered to the global router at no capacity, so that it sees M7 free over the partitions.
 set route_ceiling_layer M8
-# The quick global routes of the placed top leave some 1,900 overflow, all in single gcell columns
-# over the partitions where a strap's column holds four stream wires on three tracks, and M7 has
-# no layer beside it there to step aside on (run r15). The routing stage goes on with that
-# overflow, and the detailed router, which moves wires by the track, has to clear it: any
-# violation it leaves fails the stage.
-set global_route_options {-allow_congestion}
-# On the global route's wires the top's first pass starts at -596.7 ps setup and -398.1 ps hold,
-# with TNS of -415 ns and -446 ns, from the clock tree's trunk nets (run r15); the stage's repair
-# of slew and capacitance had not finished its first pass after 12 minutes. This pass routes the
-# tree as built, to give the layout's other sign-off results, and the repair waits for a tree
-# that holds on routed wires.
-set route_repair 0
+# The quick global routes of the placed top leave some 1,900 overflow, all in six gcell columns
+# over the north partitions where the router counts three free M7 tracks beside a strap for four
+# stream pins, each of which sits on a free track of its own (run r15). The full global route of
+# r15 cleared it in 50 extra iterations, by detours that added 20% of wire and made the clock
+# tree's trunk nets up to 3.7 times as long as their placement estimate. The routing stage stops
+# after two extra iterations and goes on with that overflow, which the detailed router has to
+# clear.
+set global_route_options {-allow_congestion -congestion_iterations 2}
+# The tree builder gives the roots of its 251 gate trees and of the register tree wide rules. Where
+# the clock routing overflows, the global router drops one net's rule and starts its iterations
+# again, one net at a time: 15 of the 510 nets in ten minutes (run r16). The rules are taken off
+# before the global route.
+set clock_rules 0
+# On the global route's wires of r15 the top started at -596.7 ps setup and -398.1 ps hold at SS,
+# from a clock tree some 900 ps deep whose trunk nets the global router had detoured, and the
+# stage's repair had not finished its first pass after 12 minutes, so that pass routed without
+# repair. With the tree of r16 and two extra iterations the global route starts at -145.9 ps
+# setup and -162.3 ps hold at SS (-113.3 ps hold at FF), and the stage repairs on its wires.
+set route_repair 1
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000
-set route_hold_margin_ps 25
+set route_hold_margin_ps 10
+# The first pass keeps its routed database with up to 10,000 violations left after 30 iterations,
+# so that GDS and the other sign-off results are known; sign-off's DRC fails on whatever is left.
+set route_end_iteration 30
+set route_violations_allowed 10000
 
 set flow_sdc [file join $root constraints dfa_top_flow.sdc]
 set view_sdc [file join $root constraints dfa_top_func.sdc]

@@ -18,6 +18,11 @@ proc open_block {block} {
   set ::channel_step 45.0
   # cells kept out of every repair but the hold repair (repair_hold)
   set ::hold_buffer_cells {}
+  # whether clock nets keep the tree builder's wide rules into routing
+  set ::clock_rules 1
+  # the detailed router's last iteration, and the violations it may leave to sign-off's DRC
+  set ::route_end_iteration 64
+  set ::route_violations_allowed 0
   uplevel #0 [list source [file join $block_dir setup.tcl]]
   file mkdir [file join $::build_dir reports]
   set threads 8
@@ -662,6 +667,18 @@ proc detail_route_layers {} {
   if {$route_ceiling_layer ne ""} {
     set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
   }
+}
+
+# takes the tree builder's non-default rules off every net
+proc clear_clock_rules {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "clock rules taken off $cleared nets"
 }
 
 # fails when a global-route guide lies on the ceiling layer

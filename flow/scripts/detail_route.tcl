@@ -10,19 +10,23 @@ detail_route_layers
 
 # detailed route
 detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] \
-  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1
+  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $route_end_iteration
 
 # antennas
 set rounds 0
 while {[check_antennas -report_file [file join $build_dir reports 5_antennas.rpt]] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1
+  detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] -verbose 1 -droute_end_iter $route_end_iteration
   incr rounds
 }
 
 set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
+if {$violations > $route_violations_allowed} {
   fail "$violations routing violations remain"
+}
+if {$violations > 0} {
+  puts "$violations routing violations remain, within the block's allowance of $route_violations_allowed; sign-off's DRC judges them"
 }
 save_stage 5_route
 report_functional 5_route
