@@ -120,9 +120,13 @@ set route_repair 1
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000
 set route_hold_margin_ps 10
-# The first pass keeps its routed database with up to 10,000 violations left after 30 iterations,
+# The hold repair on the global route's wires brought TNS from -60.7 ns to -0.6 ns in 1,840
+# iterations, some 25 minutes, and then went on adding buffers without gain at -58.5 ps on the
+# offset ingress's late registers (run r16), so it is bounded.
+set route_hold_options {-max_iterations 1500}
+# The first pass keeps its routed database with up to 10,000 violations left after 20 iterations,
 # so that GDS and the other sign-off results are known; sign-off's DRC fails on whatever is left.
-set route_end_iteration 30
+set route_end_iteration 20
 set route_violations_allowed 10000
 
 set flow_sdc [file join $root constraints dfa_top_flow.sdc]
