@@ -1083,12 +1083,18 @@ The link's first stage sits about one third of the way from the west edge and
 its second stage about two thirds, so each of the three cycles from edge to
 edge covers about 74 um. The clock root of core_clk is at the spine centre.
 
-The tree is built for the top's registers and clock gates alone. The
-partitions' clock pins are kept off it and hung afterwards, each through a
-buffer of its own, on the tree net whose arrival brings the partition's
-flops (its pin plus the insertion delay of its view, 347 ps at SS) level
-with the mean of the top's registers. The SRAMs' clock pins are hung on the
-nearest leaf of the register tree, each through a buffer of its own.
+The tree is built for the top's registers and clock gates alone. The tree
+builder's delay chains, which balance its tree of clock gates against the
+register tree by estimate, are taken out, each gate's tree root stands next
+to its gate, and a gate whose registers are early by more than 15 ps gets
+buffers in front of its clock pin. Gates whose registers are late stay late.
+The partitions' clock pins are kept off the tree and hung afterwards, each
+through a buffer of its own half way between pin and driver, on the tree net
+(the net below the channel's last repeater included) whose arrival brings the
+partition's flops (its pin plus the insertion delay of its view, 347 ps at
+SS) nearest the mean of the top's registers. The SRAMs' clock pins are hung
+on the nearest leaf of the register tree, each through a buffer of its own.
+Clock nets route without the tree builder's wide rules.
 
 Power grid and IR drop
 ----------------------

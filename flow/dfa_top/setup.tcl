@@ -111,19 +111,18 @@ set global_route_options {-allow_congestion -congestion_iterations 2}
 # before the global route.
 set clock_rules 0
 # On the global route's wires of r15 the top started at -596.7 ps setup and -398.1 ps hold at SS,
-# from a clock tree some 900 ps deep whose trunk nets the global router had detoured, and the
-# stage's repair had not finished its first pass after 12 minutes, so that pass routed without
-# repair. With the tree of r16 and two extra iterations the global route starts at -145.9 ps
-# setup and -162.3 ps hold at SS (-113.3 ps hold at FF), and the stage repairs on its wires.
-set route_repair 1
+# from a clock tree some 900 ps deep whose trunk nets the global router had detoured. With the tree
+# of r16 and two extra iterations it starts at -145.9 ps setup and -162.3 ps hold at SS (-113.3 ps
+# hold at FF). The stage's hold repair on those wires brought TNS from -60.7 ns to -0.6 ns in some
+# 1,840 iterations (25 minutes) and then went on adding buffers without gain at -58.5 ps on the
+# offset ingress's late registers; it had not ended when it was stopped twice, the second time
+# with -max_iterations 1500 set, which did not bound it (run r16). This pass routes without the
+# repair, and the hold misses wait for the ECO of the routed database.
+set route_repair 0
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000
 set route_hold_margin_ps 10
-# The hold repair on the global route's wires brought TNS from -60.7 ns to -0.6 ns in 1,840
-# iterations, some 25 minutes, and then went on adding buffers without gain at -58.5 ps on the
-# offset ingress's late registers (run r16), so it is bounded.
-set route_hold_options {-max_iterations 1500}
 # The first pass keeps its routed database with up to 10,000 violations left after 20 iterations,
 # so that GDS and the other sign-off results are known; sign-off's DRC fails on whatever is left.
 set route_end_iteration 20

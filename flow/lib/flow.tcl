@@ -18,8 +18,6 @@ proc open_block {block} {
   set ::channel_step 45.0
   # cells kept out of every repair but the hold repair (repair_hold)
   set ::hold_buffer_cells {}
-  # options of the routing stage's hold repair on global-route wires, such as a bound on its effort
-  set ::route_hold_options {}
   # whether clock nets keep the tree builder's wide rules into routing
   set ::clock_rules 1
   # the detailed router's last iteration, and the violations it may leave to sign-off's DRC
