@@ -175,6 +175,18 @@ something. Times are from the machine of the run, on eight threads.
      - 0 (full global route)
      - 30,742 at 70% of the detailed router's first pass, stopped
      - 112,031 um2 die, 83,366 cells after the clock tree
+   * - r16
+     - dfa_top
+     - e427a67, fbd777a
+     - clock tree without the tree builder's delay chains, global route
+       with two extra iterations, detailed route of the first pass
+     - -208.3 after the clock tree, -145.9 on the global route (SS)
+     - -7,168 after the clock tree, -15,337 on the global route
+     - met at SS and FF after the clock tree (7,766 hold buffers); -162.3
+       on the global route, not repaired
+     - 2,531 (two extra iterations)
+     - 37,225, 6,279 and 5,502 after the detailed router's first three passes; not ended at landing
+     - 112,031 um2 die, 79,998 cells after the clock tree
 
 Records
 -------
@@ -194,3 +206,4 @@ Records
 * r13, the fixed top placed with rows in the spine only: r13-top-spine-rows.rst
 * r14, the top's routing layers, clock entry and partition clocks: r14-top-layers-and-clock-entry.rst
 * r15, the top placed, given its clock tree and routed, first pass: r15-top-first-route.rst
+* r16, the top's clock tree without delay chains, global route and first detailed route: r16-top-shallow-tree-and-route.rst

@@ -128,6 +128,11 @@ set route_hold_margin_ps 10
 set route_end_iteration 20
 set route_violations_allowed 10000
 
+# final
+# The platform gives M8 and M9 no resistance, so the flow's own drop analysis stops on the top's
+# mesh (PSM-0021); the top's drop comes from sign-off's IR check alone.
+set flow_drop_estimate 0
+
 set flow_sdc [file join $root constraints dfa_top_flow.sdc]
 set view_sdc [file join $root constraints dfa_top_func.sdc]
 set func_sdc [file join $root constraints dfa_top_func.sdc]

@@ -18,6 +18,8 @@ proc open_block {block} {
   set ::channel_step 45.0
   # cells kept out of every repair but the hold repair (repair_hold)
   set ::hold_buffer_cells {}
+  # whether the final stage estimates the supply drop itself
+  set ::flow_drop_estimate 1
   # whether clock nets keep the tree builder's wide rules into routing
   set ::clock_rules 1
   # the detailed router's last iteration, and the violations it may leave to sign-off's DRC

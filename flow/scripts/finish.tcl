@@ -28,11 +28,13 @@ report_stage 6_final
 report_clock_skew -digits 1 > [file join $build_dir reports 6_final_skew.rpt]
 report_power -scene slow > [file join $build_dir reports 6_final_power.rpt]
 
-# supply drop at the slow corner, fed over the M6 pins
-# The partition's share of the drop budget is 0.5%, judged at sign-off on the workload's
-# activity. This estimate takes the default activity and is only a guide.
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type STRAPS \
-    -voltage_file [file join $build_dir reports 6_ir_$net.csv]
+# supply drop at the slow corner, fed over the top straps
+# The drop is judged at sign-off on the workload's activity. This estimate takes the default
+# activity and is only a guide.
+if {$flow_drop_estimate} {
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -source_type STRAPS \
+      -voltage_file [file join $build_dir reports 6_ir_$net.csv]
+  }
 }
 report_functional 6_final
