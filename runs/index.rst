@@ -185,7 +185,7 @@ something. Times are from the machine of the run, on eight threads.
      - met at SS and FF after the clock tree (7,766 hold buffers); -162.3
        on the global route, not repaired
      - 2,531 (two extra iterations)
-     - 37,225, 6,279 and 5,502 after the detailed router's first three passes; not ended at landing
+     - 0 after eight passes (37,225 after the first), no antenna violation
      - 112,031 um2 die, 79,998 cells after the clock tree
 
 Records

@@ -154,7 +154,28 @@ after the second almost nothing is left on M7, where the global router
 counted its overflow over the north partitions: the stream wires there find
 tracks of their own. What remains lies on M2 to M4 in the spine.
 
-The third pass took 19.5 minutes and left 5,502 violations. The run had not
-ended when this record was written, so the top still has no routed
-database, GDS or sign-off run, and nothing after the global route was
-timed.
+The later passes fell quickly, and the eighth left none:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 5502.     (third pass, 19.5 minutes)
+   [INFO DRT-0199]   Number of violations = 530.      (13.3 minutes)
+   [INFO DRT-0199]   Number of violations = 78.       (4.1 minutes)
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 20:38:14, elapsed time = 01:43:15, memory = 18425.97 (MB), peak = 24811.62 (MB)
+   Total wire length = 980403 um.
+   Total number of vias = 974090.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The top is routed with no violation and no antenna violation in 1 hour
+43 minutes on 14 threads, and ``5_route.odb`` is saved. The flow's own
+functional report on the routed database (placement parasitics) reads
+-26.1 ps setup at SS; the routed timing comes from the final stage and
+sign-off.
+
+Fill, GDS and sign-off of the routed top had not run when this record was
+written.
