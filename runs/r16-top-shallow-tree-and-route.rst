@@ -177,5 +177,59 @@ functional report on the routed database (placement parasitics) reads
 -26.1 ps setup at SS; the routed timing comes from the final stage and
 sign-off.
 
-Fill, GDS and sign-off of the routed top had not run when this record was
-written.
+Final stage, GDS and sign-off
+-----------------------------
+
+``make top-final`` (eight threads) placed 214,686 fillers, extracted the
+routed top and wrote its GDS with the partition's inside; the flow's own
+report on the extracted top:
+
+::
+
+   slow setup worst slack -222.5 ps, total negative slack -19334.3 ps
+   slow hold worst slack -195.9 ps, total negative slack -64301.9 ps
+   fast setup worst slack -72.3 ps, total negative slack -197.4 ps
+   fast hold worst slack -128.6 ps, total negative slack -49134.8 ps
+
+.. image:: dfa_top_layout.png
+   :width: 220
+   :alt: dfa_top from its GDS, the bump landings over the partitions and the spine
+
+The first sign-off run of the top was split in two, each on seven
+threads: ``--only timing,layout,decks`` and ``--only
+function,logic,project``. Both are partial runs, so the top has no
+whole run and no row in runs/signoff.csv yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, goals
+     - pass (workload 33,996 cycles for 1,792 pixels, 18.97 a pixel)
+   * - gatesim, equiv, rtl, structure, crossings
+     - pass on the final netlist
+   * - placement, macros, grid, routing, antenna, parasitics, corners,
+       power, lvs
+     - pass (the kit has no antenna rules for sign-off)
+   * - size
+     - 58,919 cells without buffers and ties, against 54,000
+   * - slack
+     - setup -258.9 ps at SS in func mode (511 endpoints, TNS -21.7 ns)
+       at the port gate from ``fused_tready``; output setup -146.1 ps at
+       ``fused_tuser``; hold -133.0 ps at SS, -88.5 ps at FF (1,383
+       endpoints), from ``offset_tdata`` into the offset ingress's late
+       registers
+   * - electrical
+     - 394 pins over the slew limit at SS, worst 785.8 ps against 320 ps
+   * - ir
+     - 2.46% on VDD (worst at u_group_3), 1.93% on VSS, against 1.7%
+   * - levels
+     - the partition's run predates the top's RTL change of r14
+   * - drc, clocks, sdc, constrained, exceptions
+     - still running when this record was written
+
+Every failing item has a pending row with its figure. Nothing was repaired
+after the clock tree, so the slack, slew and hold results are those of the
+tree as built; the ECO of the routed database, the port stage's plain
+enable and the late gates are the closure work that follows.
