@@ -179,11 +179,14 @@ something. Times are from the machine of the run, on eight threads.
      - dfa_top
      - e427a67, fbd777a
      - clock tree without the tree builder's delay chains, global route
-       with two extra iterations, detailed route of the first pass
-     - -208.3 after the clock tree, -145.9 on the global route (SS)
+       with two extra iterations, detailed route, GDS and first sign-off
+       runs of the top
+     - -208.3 after the clock tree, -145.9 on the global route, -258.9 at
+       sign-off (SS)
      - -7,168 after the clock tree, -15,337 on the global route
      - met at SS and FF after the clock tree (7,766 hold buffers); -162.3
-       on the global route, not repaired
+       on the global route, not repaired; -133.0 at SS and -88.5 at FF at
+       sign-off
      - 2,531 (two extra iterations)
      - 0 after eight passes (37,225 after the first), no antenna violation
      - 112,031 um2 die, 79,998 cells after the clock tree
