@@ -229,6 +229,9 @@ whole run and no row in runs/signoff.csv yet.
    * - drc, clocks, sdc, constrained, exceptions
      - still running when this record was written
 
+The project's SLVT check passes on the top's final netlist (1.67% of
+79,998 cells); its other checks at the top were not run.
+
 Every failing item has a pending row with its figure. Nothing was repaired
 after the clock tree, so the slack, slew and hold results are those of the
 tree as built; the ECO of the routed database, the port stage's plain
