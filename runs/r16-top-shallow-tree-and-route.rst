@@ -226,11 +226,20 @@ whole run and no row in runs/signoff.csv yet.
      - 2.46% on VDD (worst at u_group_3), 1.93% on VSS, against 1.7%
    * - levels
      - the partition's run predates the top's RTL change of r14
-   * - drc, clocks, sdc, constrained, exceptions
+   * - sdc, constrained, exceptions
+     - pass
+   * - clocks
+     - port registers up to 267.6 ps from the mean at SS (1,067 of 2,282
+       over the 46.9 ps allowed) and 62 clock pins over 60 ps of slew at TT,
+       both at the offset ingress's late gate
+   * - drc
      - still running when this record was written
 
 The project's SLVT check passes on the top's final netlist (1.67% of
-79,998 cells); its other checks at the top were not run.
+79,998 cells). Its flat timing check (both netlists and parasitics in one
+session) fails in func mode: setup WNS -457.2 ps at SS and -45.2 ps at FF,
+hold WNS -41.6 ps at SS and -81.0 ps at FF; shift mode passes at SS. The
+scan shift, clock tree and IR map checks were not run on the top.
 
 Every failing item has a pending row with its figure. Nothing was repaired
 after the clock tree, so the slack, slew and hold results are those of the
