@@ -225,7 +225,8 @@ whole run and no row in runs/signoff.csv yet.
    * - ir
      - 2.46% on VDD (worst at u_group_3), 1.93% on VSS, against 1.7%
    * - levels
-     - the partition's run predates the top's RTL change of r14
+     - pass once the partition's whole run was made again on the present
+       RTL (SIGNOFF PASS, 28 checks)
    * - sdc, constrained, exceptions
      - pass
    * - clocks
@@ -238,7 +239,8 @@ whole run and no row in runs/signoff.csv yet.
 The project's SLVT check passes on the top's final netlist (1.67% of
 79,998 cells). Its flat timing check (both netlists and parasitics in one
 session) fails in func mode: setup WNS -457.2 ps at SS and -45.2 ps at FF,
-hold WNS -41.6 ps at SS and -81.0 ps at FF; shift mode passes at SS. The
+hold WNS -41.6 ps at SS and -81.0 ps at FF; in shift mode it passes at SS
+and misses hold by 16.0 ps at FF. The
 scan shift, clock tree and IR map checks were not run on the top.
 
 Every failing item has a pending row with its figure. Nothing was repaired
