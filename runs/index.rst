@@ -188,7 +188,8 @@ something. Times are from the machine of the run, on eight threads.
        on the global route, not repaired; -133.0 at SS and -88.5 at FF at
        sign-off
      - 2,531 (two extra iterations)
-     - 0 after eight passes (37,225 after the first), no antenna violation
+     - router 0 after eight passes (37,225 after the first); sign-off DRC
+       not ended (117,689 items in 92 of 235 windows)
      - 112,031 um2 die, 79,998 cells after the clock tree
 
 Records
