@@ -189,7 +189,7 @@ something. Times are from the machine of the run, on eight threads.
        sign-off
      - 2,531 (two extra iterations)
      - router 0 after eight passes (37,225 after the first); sign-off DRC
-       not ended (117,689 items in 92 of 235 windows)
+       1,785 (M4.W.3 only)
      - 112,031 um2 die, 79,998 cells after the clock tree
 
 Records

@@ -234,10 +234,9 @@ whole run and no row in runs/signoff.csv yet.
        over the 46.9 ps allowed) and 62 clock pins over 60 ps of slew at TT,
        both at the offset ingress's late gate
    * - drc
-     - not ended when this record was written; the 92 of its 235 windows
-       that had ended held 117,689 items, most of them via enclosure rules
-       (V7.M8.AUX.2 27,825, V5.M6.AUX.2 19,253, V4.M5.AUX.2 15,501,
-       V6.M7.AUX.2 10,789), then LIG.S.4-5 (9,829) and M4.S.5 (7,764)
+     - one rule fails after 97 minutes: M4.W.3 (an M4 vertical width that
+       is an even multiple of the minimum) at 1,785 places; the other
+       items of the deck's windows are not counted by sign-off
 
 The project's SLVT check passes on the top's final netlist (1.67% of
 79,998 cells). Its flat timing check (both netlists and parasitics in one
