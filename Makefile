@@ -243,5 +243,5 @@ include flow/ci.mk
 include checks/checks.mk
 
 .PHONY: checks check-faults
-checks: check-scan-shift check-slvt check-clock-tree check-ir-maps check-flat-timing
-check-faults: check-scan-shift-fault check-slvt-fault check-clock-tree-fault check-ir-maps-fault check-flat-timing-fault
+checks: check-scan-shift check-slvt check-clock-tree check-ir-maps check-flat-timing check-sram-pin-drc
+check-faults: check-scan-shift-fault check-slvt-fault check-clock-tree-fault check-ir-maps-fault check-flat-timing-fault check-sram-pin-drc-fault

@@ -8,8 +8,8 @@ SIGNOFF_OUT ?= build/signoff
 CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash -threads 1
 CHECK_STA = timeout $(CHECK_TIMEOUT) $(STA) -no_init -no_splash -exit -threads 1
 
-.PHONY: check-scan-shift check-slvt check-clock-tree check-ir-maps check-flat-timing
-.PHONY: check-scan-shift-fault check-slvt-fault check-clock-tree-fault check-ir-maps-fault check-flat-timing-fault
+.PHONY: check-scan-shift check-slvt check-clock-tree check-ir-maps check-flat-timing check-sram-pin-drc
+.PHONY: check-scan-shift-fault check-slvt-fault check-clock-tree-fault check-ir-maps-fault check-flat-timing-fault check-sram-pin-drc-fault
 
 # Each recipe runs every level and every session before it judges, so that one run shows all misses.
 # A session passes only on its own PASS line: a crash, a time-out or an unread report fails it.
@@ -127,3 +127,23 @@ check-flat-timing-fault:
 	  status=$$?; grep -E '^(flat|FAIL|FLAT-TIMING|.* left out$$)' $(CHECK_OUT)/faults/flat_timing/check.log; \
 	  if [ $$status -eq 0 ]; then echo "the flat timing check passed parasitics with 100 nets missing"; exit 1; fi; \
 	  grep -q 'drivers lack parasitics' $(CHECK_OUT)/faults/flat_timing/check.log
+
+# M4.W.3 on each level's GDS with the SRAMs' M4 pins drawn into their empty layout cells
+SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+check-sram-pin-drc:
+	@mkdir -p $(CHECK_OUT)/sram_pin_drc
+	@for level in $(CHECK_LEVELS); do \
+	  timeout $(CHECK_TIMEOUT) $(PYTHON) checks/sram_pin_drc.py --gds build/$$level/6_final.gds --lef $(SRAM_LEFS) \
+	    > $(CHECK_OUT)/sram_pin_drc/$$level.log 2>&1; echo "exit $$?" >> $(CHECK_OUT)/sram_pin_drc/$$level.log; \
+	  cat $(CHECK_OUT)/sram_pin_drc/$$level.log; \
+	done
+	$(call judge_logs,$(foreach level,$(CHECK_LEVELS),$(CHECK_OUT)/sram_pin_drc/$(level).log))
+
+# the partition's GDS without the pins drawn must fail
+check-sram-pin-drc-fault:
+	@mkdir -p $(CHECK_OUT)/faults/sram_pin_drc
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) checks/sram_pin_drc.py --no-pins --gds build/dfa_group/6_final.gds --lef $(SRAM_LEFS) \
+	  > $(CHECK_OUT)/faults/sram_pin_drc/check.log 2>&1; status=$$?; cat $(CHECK_OUT)/faults/sram_pin_drc/check.log; \
+	  if [ $$status -eq 0 ]; then echo "the SRAM pin DRC check passed a GDS without the SRAMs' pins"; exit 1; fi; \
+	  grep -q '^FAIL sram pin drc: [0-9]* M4.W.3 markers' $(CHECK_OUT)/faults/sram_pin_drc/check.log
