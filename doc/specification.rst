@@ -282,10 +282,14 @@ on the input streams they are ignored.
 The fused egress ends in a port register with a one-beat skid register behind
 it. ``fused_tready`` steers only these two; the six-entry output buffer and its
 output register see the skid's state, which is a flop, so the port's late
-ready (450 ps of the cycle spent outside, and 180 um of wire over a north
-partition) meets no deep logic. While the consumer is ready a beat leaves
+ready (450 ps of the cycle spent outside) meets no deep logic. Its pin is in
+the north channel, where repeaters bring it to the spine, because over a
+north partition its unbuffered wire alone took 300 ps (run r17). While the consumer is ready a beat leaves
 every cycle; when it stalls, the beat already on its way waits in the skid and
 leaves first. The stage adds one cycle between the output buffer and the port.
+The port register loads through a plain enable rather than a clock gate,
+because a gate's enable is captured at the gate, which its own tree clocks
+well ahead of the registers.
 
 Stream order checks
 ~~~~~~~~~~~~~~~~~~~
@@ -1041,8 +1045,8 @@ first placed netlist and is fixed at RTL freeze.
 
 The implemented partition is 100.386 um by 177.120 um, at 54.0% of its
 rows after placement. The spine height follows from the top's cell area at
-60% utilization of the spine, which gives 127.98 um for the current netlist
-and a die of 222.840 um by 502.740 um (112,031 um2). Standard cells stand
+60% utilization of the spine, which gives 128.1 um for the current netlist
+and a die of 222.840 um by 503.280 um (112,151 um2). Standard cells stand
 in the spine only, apart from the repeaters of the channel ports (below).
 RTL freeze is not declared yet: the top's first routed pass misses its
 timing by hundreds of picoseconds through its clock tree (run r15), and the
@@ -1050,8 +1054,8 @@ last RTL change, the fused egress's port stage, came from its placement
 (run r14).
 
 The ports of the north and south edges that do not cross the partitions run
-down the channels between them: clock and reset in the north channel, the
-ring, ring_clk and scan in the south one. Each channel has bands of four rows
+down the channels between them: clock, reset and ``fused_tready`` in the
+north channel, the ring, ring_clk and scan in the south one. Each channel has bands of four rows
 at most 45 um apart, six a channel, under a hard placement blockage until
 the placer is done and then filled, and each such port has a fixed repeater
 in every band (``BUFx12`` on the clocks). The core clock reaches the spine
@@ -1066,7 +1070,7 @@ through its six repeaters at about 190 ps at SS.
    * - offset, feature and fused streams
      - north
      - over the north partitions on M7 to the spine
-   * - core_clk, core_rst_n
+   * - core_clk, core_rst_n, fused_tready
      - north, centre
      - down the channel between the north partitions to the spine centre
    * - ring, ring_clk
@@ -1079,21 +1083,33 @@ through its six repeaters at about 190 ps at SS.
      - east
      - along the spine, within its height
 
+The stream wires cross the north partitions on M7, where no repeater can
+stand, so the registers next to the stream ports (within two cells of each
+offset and feature input and each fused output but ``fused_tready``) are
+placed before the rest, in the top 10 um of the spine below their pins, and
+stay fixed until placement is done. A register placed freely took 300 ps
+more from the spine's edge (run r17).
+
 The link's first stage sits about one third of the way from the west edge and
 its second stage about two thirds, so each of the three cycles from edge to
 edge covers about 74 um. The clock root of core_clk is at the spine centre.
 
-The tree is built for the top's registers and clock gates alone. The tree
-builder's delay chains, which balance its tree of clock gates against the
-register tree by estimate, are taken out, each gate's tree root stands next
-to its gate, and a gate whose registers are early by more than 15 ps gets
-buffers in front of its clock pin. Gates whose registers are late stay late.
-The partitions' clock pins are kept off the tree and hung afterwards, each
-through a buffer of its own half way between pin and driver, on the tree net
-(the net below the channel's last repeater included) whose arrival brings the
-partition's flops (its pin plus the insertion delay of its view, 347 ps at
-SS) nearest the mean of the top's registers. The SRAMs' clock pins are hung
-on the nearest leaf of the register tree, each through a buffer of its own.
+The tree is built for the top's registers and clock gates alone. Before it is
+built, a clock gate with more than 64 registers spread over more than 40 um
+(half the perimeter of their box) is copied, and its registers are split
+among the copies by halving their box along its longer side, so that each
+copy stands at the centre of at most 64 registers. The tree builder's delay
+chains, which balance its tree of clock gates against the register tree by
+estimate, are taken out, and each gate's tree root stands next to its gate.
+The partitions' clock pins are kept off the tree and hung afterwards on the
+net below the channel's last repeater, each through a buffer of its own half
+way between pin and driver. A partition's flops are its pin plus the
+insertion delay of its view (347 ps at SS). Every group of registers, the
+ungated ones, each gate's and each partition's, is then brought to the
+latest group by a chain of buffers in front of its subtree, its gate or its
+pin's buffer, sized by the measured delay of one buffer. The SRAMs' clock
+pins are hung on the nearest leaf of the register tree, each through a
+buffer of its own.
 Clock nets route without the tree builder's wide rules.
 
 Power grid and IR drop
@@ -1121,8 +1137,11 @@ Power grid and IR drop
 Routing is M1 to M6 in a partition and M1 to M7 at the top. M8 and M9 carry
 power only. Bumps are on a 50 um grid over the whole outline, centred on the
 die, with VDD and VSS alternating as a checkerboard. Each bump is a 25 um
-landing on M9 and feeds its rail through the M9 straps under it. These points
-are the only IR sources. On the planned outline the grid has four columns
+landing on M9 and feeds its rail through the M9 straps under it. The mesh
+straps on M8 and M9 are 1.9 um wide, within the kit's 2 um limit on those
+layers, and VDD and VSS alternate every 3 um, so a landing covers three or
+four straps of its rail. The feed points are on those straps at five
+heights 5 um apart, and they are the only IR sources. On the planned outline the grid has four columns
 and nine rows, 36 bumps in all and 18 a rail.
 
 The limit is 3% per rail at 1.25 times peak power. The drops of the partition

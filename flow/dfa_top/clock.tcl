@@ -12,14 +12,17 @@ foreach inst [concat [find_insts fakeram7_64x256] [find_insts fakeram_256x64]] {
 # partitions
 # The tree builder balanced each partition's pin against the registers through its view's
 # insertion delay on a tree shared with the 251 clock gates, and the registers' latency spread by
-# some 200 ps (run r10). The pins are now kept off the builder's trees and hung afterwards on the
-# tree net that brings their flops level with the top's registers (hang_block_clocks).
+# some 200 ps (run r10). The pins are kept off the builder's trees and hung afterwards.
 set group_clocks {}
 foreach inst [find_insts dfa_group] {
   set iterm [$inst findITerm $clock_port]
   lappend group_clocks [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
+
+# clock gates whose registers spread widely get copies, each nearer its own registers
+clone_clock_gates 64 40.0
+detailed_placement
 
 # Only flop clock pins mark the leaves, because a partition's pin is clocked early by its own
 # insertion delay and a clock gate's output is not a leaf of the ungated tree.
@@ -41,11 +44,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 remove_delay_buffers
 pull_gated_roots
 detailed_placement
-balance_clock_gates $clock_port [cell_name BUFx4 $main_vt] 15.0 3
 
+# register groups and partitions, level with the latest of them
+set group_insertion [block_insertion_delay [macro_lib dfa_group] $clock_port]
+set group_pins [hang_block_pins $group_clocks [cell_name BUFx8 $main_vt]]
+set clock_target [balance_clock_groups $clock_port $group_pins $group_insertion [cell_name BUFx4 $main_vt] 15.0 4]
 attach_macro_clocks $sram_clocks $register_sinks
-hang_block_clocks $group_clocks $clock_port [block_insertion_delay [macro_lib dfa_group] $clock_port] \
-  [cell_name BUFx8 $main_vt]
+estimate_parasitics -placement
 
 # SRAM clock buffers
 # On a shared leaf net the partition's bank clock pins read up to 82 ps of slew at the typical
@@ -53,3 +58,7 @@ hang_block_clocks $group_clocks $clock_port [block_insertion_delay [macro_lib df
 foreach master {fakeram7_64x256 fakeram_256x64} {
   buffer_macro_clocks $master clk [cell_name BUFx8 $main_vt] 1.5
 }
+
+# a last round once every buffer stands where it will stay
+detailed_placement
+balance_clock_groups $clock_port $group_pins $group_insertion [cell_name BUFx4 $main_vt] 15.0 2 $clock_target

@@ -226,20 +226,20 @@ proc track {value offset pitch} {
 
 # north edge
 # Offsets come in over the west half and features and the fused stream over the east half, on
-# M7 above the north partitions. Clock and reset enter in the channel between them.
+# M7 above the north partitions. Clock, reset and fused_tready enter in the channel between them.
 set m7_offset_track 0.016
 set m7_track 0.064
 set north_pitch [expr {3 * $m7_track}]
 set channel_centre [expr {$west_x + $group_width + $gap / 2}]
-set clock_ports [ports_matching {core_clk core_rst_n}]
-place_pin_row $clock_ports M5 north [track [expr {$channel_centre - $track_x}] $track_offset $track_x] [expr {2 * $track_x}]
+set channel_pins [ports_matching {core_clk core_rst_n fused_tready}]
+place_pin_row $channel_pins M5 north [track [expr {$channel_centre - $track_x}] $track_offset $track_x] [expr {2 * $track_x}]
 set offset_ports [ports_matching {offset_*}]
 set offset_start [track [expr {$west_x + 4.0}] $m7_offset_track $m7_track]
 set offset_end [place_pin_row $offset_ports M7 north $offset_start $north_pitch $m7_keepouts]
 if {$offset_end > $west_x + $group_width} {
   fail "offset pins run past the north-west partition"
 }
-set east_ports [concat [ports_matching {feature_*}] [ports_matching {fused_*}]]
+set east_ports [concat [ports_matching {feature_*}] [lsearch -all -inline -exact -not [ports_matching {fused_*}] fused_tready]]
 set east_start [track [expr {$east_x + 2.0}] $m7_offset_track $m7_track]
 set east_end [place_pin_row $east_ports M7 north $east_start $north_pitch $m7_keepouts]
 if {$east_end > $die_width - $core_inset_x} {

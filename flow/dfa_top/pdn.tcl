@@ -22,10 +22,12 @@ for {set y [expr {$centre_y - $bump_pitch * floor(($centre_y - $landing / 2) / $
 }
 
 # mesh straps
-# VDD and VSS straps alternate every 5 um on M8 and M9, placed so that a landing of either rail
-# covers its own straps symmetrically. Stripe offsets give the centre of the first VDD strap.
-set mesh_width 1.6
-set mesh_pitch 10.0
+# VDD and VSS straps alternate every 3 um on M8 and M9, each 1.9 um wide, just under the deck's
+# 2 um limit on those layers. With 1.6 um straps every 5 um the top dropped 2.46% on VDD against
+# its 1.7% (run r16). A landing covers three or four straps of its rail. Stripe offsets give the
+# centre of the first VDD strap.
+set mesh_width 1.9
+set mesh_pitch 6.0
 set m9_offset [expr {fmod([lindex $bump_columns 0] - $mesh_pitch / 4 - $core_inset_x, $mesh_pitch)}]
 set m8_offset [expr {fmod([lindex $bump_rows 0] - $mesh_pitch / 4 - $core_inset_y, $mesh_pitch)}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
@@ -61,7 +63,7 @@ pdngen
 
 # bump pins and feed points
 # The block's supply pins are the M9 strap lengths under each landing of their rail. The same
-# places, at three heights a strap, are the sign-off configuration's feed points.
+# places, at five heights a strap, are the sign-off configuration's feed points.
 set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set first_vdd [expr {$core_inset_x + $m9_offset}]
@@ -84,7 +86,7 @@ foreach rail {VDD VSS} {
         odb::dbBox_create $pin $m9 [expr {round(($strap - $mesh_width / 2) * $dbu)}] [expr {round(($y - $landing / 2) * $dbu)}] \
           [expr {round(($strap + $mesh_width / 2) * $dbu)}] [expr {round(($y + $landing / 2) * $dbu)}]
         $pin setPlacementStatus FIRM
-        foreach offset {-10 0 10} {
+        foreach offset {-10 -5 0 5 10} {
           lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
         }
       }

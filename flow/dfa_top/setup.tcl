@@ -80,12 +80,22 @@ set repair_setup_options {-repair_tns 10 -max_iterations 1500}
 # them on scan inputs (run r14), and the hold repair of r13 stopped at its limit of 15,114 buffers.
 set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
+# port registers
+# The stream ports' wires cross the north partitions without a repeater, so the registers next to
+# them stand at the spine's north edge below their pins (place_port_registers). fused_tready comes
+# down the north channel instead.
+set port_register_patterns {offset_* feature_* fused_tdata* fused_tlast fused_tuser* fused_tvalid}
+
 # channel repeaters
 # Clock and reset come down the north channel, and the ring, ring_clk and scan up the south one,
 # each through a chain of fixed repeaters in the channel's own rows (channel_repeaters).
+# fused_tready comes down the north channel too: over the partition its unbuffered wire took
+# 300 ps from the pin to the spine, and its path into the 147 port registers missed setup by
+# 107.5 ps at placement (run r17).
 set channel_ports {
   {north BUFx12 {core_clk}}
   {north BUFx6f {core_rst_n}}
+  {north BUFx12f {fused_tready}}
   {south BUFx12 {ring_clk}}
   {south BUFx4f {ring_rst_n ring_in_* ring_out_* scan_*}}
 }
@@ -116,9 +126,9 @@ set clock_rules 0
 # hold at FF). The stage's hold repair on those wires brought TNS from -60.7 ns to -0.6 ns in some
 # 1,840 iterations (25 minutes) and then went on adding buffers without gain at -58.5 ps on the
 # offset ingress's late registers; it had not ended when it was stopped twice, the second time
-# with -max_iterations 1500 set, which did not bound it (run r16). This pass routes without the
-# repair, and the hold misses wait for the ECO of the routed database.
-set route_repair 0
+# with -max_iterations 1500 set, which did not bound it (run r16). Those registers were late by
+# their clock gate, which the clock stage now copies and balances, so the repair is on again.
+set route_repair 1
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000

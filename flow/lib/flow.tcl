@@ -13,6 +13,8 @@ proc open_block {block} {
   # options of the routing stage's first global route, and whether the stage repairs on its wires
   set ::global_route_options {}
   set ::route_repair 1
+  # ports whose registers stand at the spine's edge below their pins (place_port_registers)
+  set ::port_register_patterns {}
   # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)
   set ::channel_ports {}
   set ::channel_step 45.0
@@ -1034,139 +1036,6 @@ proc close_channels {fillers} {
   return $made
 }
 
-# hardened blocks on the clock tree
-# A partition's pin is clocked ahead of its flops by the insertion delay of its own tree, so it is
-# kept off the tree builder's trees and hung afterwards, through a buffer next to it, on the tree
-# net whose arrival brings its flops level with the mean of the block's own registers.
-
-# the mean and the list of clock arrivals (ps, slow corner) at the clock pins of the registers of
-# a clock, hardened blocks and SRAMs left out
-proc register_clock_arrivals {clock} {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  if {[llength $arrivals] == 0} {
-    fail "no register clocked by $clock"
-  }
-  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $arrivals]
-}
-
-# the nets of the ungated tree below a root net, reached through buffers only: {net driver_pin} each
-proc clock_tree_nets {root} {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      set next [$output getNet]
-      if {$next eq "NULL"} {
-        continue
-      }
-      # a fixed net, such as a channel repeater's, takes no new load
-      if {![$next isDoNotTouch]} {
-        lappend found [list $next $output]
-      }
-      lappend queue $next
-    }
-  }
-  return $found
-}
-
-# hangs each detached block clock pin {iterm root_net} on its root net or the tree below it; the
-# pin's arrival is aimed at the registers' mean less the block's insertion delay (ps)
-proc hang_block_clocks {detached clock insertion_ps buffer_master} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_master]
-  # the tree's own delays, whatever the constraints read so far say
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  lassign [register_clock_arrivals $clock] mean
-  set target [expr {$mean - $insertion_ps}]
-  puts [format "block clocks: registers of %s at %.1f ps mean, block pins aimed at %.1f ps" $clock $mean $target]
-  # first guess: the buffer and its wire from the driver cost a fixed delay and a delay a micron
-  set fixed_ps 35.0
-  set per_um 0.4
-  set hung {}
-  foreach item $detached {
-    lassign $item iterm root
-    lassign [$iterm getAvgXY] found x y
-    set candidates {}
-    foreach candidate [concat [list [list $root [$root getFirstOutput]]] [clock_tree_nets $root]] {
-      lassign $candidate net driver
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-      set pin [get_pins [[$driver getInst] getName]/Y]
-      lappend candidates [list $net [get_property $pin arrival_max_rise] $distance [list $dx $dy]]
-    }
-    set name [[$iterm getInst] getName]
-    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
-    set net [odb::dbNet_create $block ${name}_clock_net]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    lappend hung [list $iterm $buffer $candidates 0.0]
-  }
-  # two rounds: the second corrects each pin's guess by what the first one gave
-  foreach round {1 2} {
-    set next {}
-    foreach item $hung {
-      lassign $item iterm buffer candidates correction
-      set best ""
-      set best_error 0
-      foreach candidate $candidates {
-        lassign $candidate net arrival distance
-        set error [expr {abs($arrival + $fixed_ps + $per_um * $distance + $correction - $target)}]
-        if {$best eq "" || $error < $best_error} {
-          set best $candidate
-          set best_error $error
-        }
-      }
-      # halfway between the net's driver and the pin, so that neither wire is long
-      lassign $best net arrival distance driver_location
-      lassign $driver_location dx dy
-      lassign [$iterm getAvgXY] found x y
-      $buffer setLocation [expr {int(($x + $dx) / 2)}] [expr {int(($y + $dy) / 2)}]
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      lappend next [list $iterm $buffer $candidates $correction [expr {$arrival + $fixed_ps + $per_um * $distance + $correction}] [$net getName]]
-    }
-    estimate_parasitics -placement
-    set hung {}
-    foreach item $next {
-      lassign $item iterm buffer candidates correction guess net_name
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set arrival [get_property $pin arrival_max_rise]
-      puts [format "round %d: %s on %s, pin at %.1f ps (guess %.1f), flops at about %.1f ps" $round \
-        [[$iterm getInst] getName] $net_name $arrival $guess [expr {$arrival + $insertion_ps}]]
-      lappend hung [list $iterm $buffer $candidates [expr {$correction + $arrival - $guess}]]
-    }
-  }
-  return [llength $hung]
-}
-
 # the mean of a hardened block's minimum and maximum clock tree paths (rise) in a Liberty file, ps
 proc block_insertion_delay {liberty pin} {
   set channel [open $liberty]
@@ -1199,11 +1068,13 @@ proc repair_hold {margin options} {
   }
 }
 
-# clock gates
+# clock groups
 # The tree builder takes every clock gate as a sink of its own tree and balances that tree's roots,
-# not the registers below the gates, so gated registers can come out well ahead of the ungated
-# ones. Each gate whose registers are early on average by more than a step gets a chain of buffers
-# in front of its clock pin, sized by the measured delay of the buffer, in rounds.
+# not the registers below the gates, so gated registers came out from 85 ps ahead of to 143 ps
+# behind the ungated ones (run r16). A partition's pin is clocked ahead of its flops by its own
+# insertion delay, and its flops came out 26 ps to 103 ps after the top's registers (run r16).
+# Every group, the ungated registers, each gate's registers and each partition's flops, is brought
+# to the latest group by chains of buffers, sized by the measured delay of one buffer, in rounds.
 
 # the clock gate of a register clock pin: the ICG whose gated net reaches it through buffers, or
 # NULL on the ungated tree
@@ -1320,56 +1191,413 @@ proc pull_gated_roots {} {
   return $moved
 }
 
-proc balance_clock_gates {clock buffer_master step_ps rounds} {
+# one buffer in the database in front of the given input pins of one net, at a location in dbu
+proc buffer_in_front {loads master_name name x y} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set input_net [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# the input pins at which subtrees of ungated registers alone leave the nets shared with the gates
+proc ungated_tree_roots {clock} {
+  set shared [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && ![dict exists $shared [$net getName]]} {
+      dict set shared [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set roots [dict create]
+  set seen [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock] || [clock_gate_of $iterm] ne "NULL"} {
+      continue
+    }
+    set load $iterm
+    while {1} {
+      set net [$load getNet]
+      if {[dict exists $seen [$net getName]]} {
+        break
+      }
+      if {[dict exists $shared [$net getName]]} {
+        dict set roots [$load getId] $load
+        break
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set load [[$driver getInst] findITerm A]
+    }
+  }
+  return [dict values $roots]
+}
+
+# each detached block clock pin {iterm root_net} on its root net, through a buffer of its own half
+# way between the net's driver and the pin: {iterm buffer} each
+proc hang_block_pins {detached buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set hung {}
+  foreach item $detached {
+    lassign $item iterm root
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$root getFirstOutput] getAvgXY] found dx dy
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int(($x + $dx) / 2)}] [expr {int(($y + $dy) / 2)}]
+    $buffer setPlacementStatus PLACED
+    lappend hung [list $iterm $buffer]
+  }
+  return $hung
+}
+
+# Each group of registers is brought to the arrival of the latest group, or to a given target (ps,
+# slow corner), by a chain of buffers: the ungated registers in front of their subtrees, a gate's
+# registers in front of the gate, and a hardened block's flops (its pin plus its insertion delay)
+# in front of its pin's buffer. Returns the target.
+proc balance_clock_groups {clock blocks insertion_ps buffer_master step_ps rounds {target ""}} {
   set_propagated_clock [all_clocks]
-  set buffer_delay 0
+  # the delay of one buffer, measured on the first chain of each kind of group, whose loads differ
+  set buffer_delay [dict create]
   set inserted 0
-  for {set round 1} {$round <= $rounds} {incr round} {
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
     estimate_parasitics -placement
-    lassign [gated_arrivals $clock] target means
-    set early 0
-    set worst 0
+    lassign [gated_arrivals $clock] ungated means
+    set groups [list [list ungated $ungated]]
     dict for {name item} $means {
-      lassign $item mean count
-      set worst [expr {max($worst, $target - $mean)}]
-      if {$target - $mean > $step_ps} {
+      lappend groups [list gate [lindex $item 0] $name]
+    }
+    foreach item $blocks {
+      lassign $item iterm buffer
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend groups [list block [expr {[get_property $pin arrival_max_rise] + $insertion_ps}] $buffer [[$iterm getInst] getName]]
+    }
+    set latest 0.0
+    foreach group $groups {
+      set latest [expr {max($latest, [lindex $group 1])}]
+    }
+    if {$target eq ""} {
+      set target $latest
+    }
+    set early 0
+    set worst 0.0
+    foreach group $groups {
+      set lag [expr {$target - [lindex $group 1]}]
+      set worst [expr {max($worst, $lag)}]
+      if {$lag > $step_ps} {
         incr early
       }
     }
-    puts [format "clock gates, round %d: ungated registers at %.1f ps, %d of %d gates early by more than %.0f ps, the earliest by %.1f ps" \
-      $round $target $early [dict size $means] $step_ps $worst]
-    if {$early == 0} {
+    set block_text [join [lmap group $groups {expr {[lindex $group 0] eq "block" ? [format "%s %.1f" [lindex $group 3] [lindex $group 1]] : [continue]}}] ", "]
+    puts [format "clock groups, round %d: target %.1f ps, ungated registers at %.1f ps, latest group at %.1f ps, %d of %d groups early by more than %.0f ps, the earliest by %.1f ps; %s" \
+      $round $target $ungated $latest $early [llength $groups] $step_ps $worst $block_text]
+    if {$early == 0 || $round > $rounds} {
       break
     }
-    # the delay of one buffer, measured on the first chain
-    set chain_delay [expr {$buffer_delay > 0 ? $buffer_delay : 25.0}]
-    dict for {name item} $means {
-      lassign $item mean count
-      set count [expr {int(floor(($target - $mean) / $chain_delay + 0.5))}]
-      if {$target - $mean <= $step_ps || $count < 1} {
+    foreach group $groups {
+      lassign $group kind arrival item
+      set lag [expr {$target - $arrival}]
+      if {$lag <= $step_ps} {
         continue
       }
-      set gate [$block findInst $name]
-      lassign [$gate getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer_name gate_balance_[incr ::gate_balance_index]
-        insert_buffer -buffer_cell $buffer_master -load_pins [list [get_pins [$gate getName]/CLK]] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name $buffer_name -net_name ${buffer_name}_net
-        incr inserted
-        if {$buffer_delay == 0} {
-          # the tool adds a number to the name, so the buffer is found as the gate's driver
-          estimate_parasitics -placement
-          set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
-          set pin_in [get_pins [$buffer getName]/A]
-          set pin_out [get_pins [$buffer getName]/Y]
-          set buffer_delay [expr {[get_property $pin_out arrival_max_rise] - [get_property $pin_in arrival_max_rise]}]
-          puts [format "clock gates: one %s adds %.1f ps" $buffer_master $buffer_delay]
+      switch $kind {
+        ungated {
+          set by_net [dict create]
+          foreach iterm [ungated_tree_roots $clock] {
+            dict lappend by_net [[$iterm getNet] getName] $iterm
+          }
+          set load_sets [dict values $by_net]
+        }
+        gate {
+          set load_sets [list [list [[[ord::get_db_block] findInst $item] findITerm CLK]]]
+        }
+        block {
+          set load_sets [list [list [$item findITerm A]]]
+        }
+      }
+      foreach loads $load_sets {
+        set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set remaining $lag
+        while {![dict exists $buffer_delay $kind] || $remaining > [dict get $buffer_delay $kind] / 2} {
+          set buffer [buffer_in_front $loads $buffer_master clock_balance_[incr ::clock_balance_index] $x $y]
+          set loads [list [$buffer findITerm A]]
+          incr inserted
+          if {![dict exists $buffer_delay $kind]} {
+            estimate_parasitics -placement
+            set pin_in [get_pins [$buffer getName]/A]
+            set pin_out [get_pins [$buffer getName]/Y]
+            dict set buffer_delay $kind [expr {[get_property $pin_out arrival_max_rise] - [get_property $pin_in arrival_max_rise]}]
+            puts [format "clock groups: one %s adds %.1f ps in front of a %s group" $buffer_master [dict get $buffer_delay $kind] $kind]
+          }
+          set remaining [expr {$remaining - [dict get $buffer_delay $kind]}]
         }
       }
     }
   }
-  return $inserted
+  puts "clock groups: $inserted buffers"
+  return $target
+}
+
+# clock gate cloning
+# A gate whose registers spread over the die gets a deep tree of its own below it: the offset
+# ingress's two gates of 268 registers came out 112 ps and 143 ps behind the ungated registers
+# (run r16), where gates of 64 registers came within 30 ps. Such a gate's registers are split in
+# halves along the longer side of their box until each part has at most max_sinks registers or
+# spans at most min_span_um, and every part but the first gets a copy of the gate at its centre,
+# on the same clock, enable and test enable.
+
+# the parts of a list of {iterm x y}
+proc split_sinks {sinks max_sinks min_span_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $sinks] <= $max_sinks || $width + $height <= $min_span_um} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $min_span_um] \
+    [split_sinks [lrange $sorted $half end] $max_sinks $min_span_um]]
+}
+
+proc clone_clock_gates {max_sinks min_span_um} {
+  set block [ord::get_db_block]
+  set gates 0
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set parts [split_sinks $sinks $max_sinks $min_span_um]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    incr gates
+    set name [$inst getName]
+    foreach part $parts index [lsearch -all $parts *] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]))}]
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master ${name}_clone_$index]
+        foreach pin {CLK ENA SE} {
+          set pin_net [[$inst findITerm $pin] getNet]
+          if {$pin_net ne "NULL"} {
+            [$gate findITerm $pin] connect $pin_net
+          }
+        }
+        set part_net [odb::dbNet_create $block ${name}_clone_${index}_net]
+        $part_net setSigType CLOCK
+        [$gate findITerm GCLK] connect $part_net
+        foreach sink $part {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $part_net
+        }
+        incr clones
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+  }
+  puts "clock gates: $clones copies of $gates gates, at most $max_sinks registers or $min_span_um um a part"
+  return $clones
+}
+
+
+# port registers
+# A stream port's wire crosses a north partition with no repeater, and a register that the placer
+# put deep in the spine took 300 ps more from the spine's edge (run r17). The registers within
+# two cells of each such port are placed at the spine's north edge below their pin and fixed
+# there for placement, a third of the length they take left free beside them. Returns the
+# registers.
+
+# the registers within depth cells of a port: after it for an input, before it for an output
+proc port_registers {bterm depth} {
+  set found {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set frontier [list $net]
+  set seen [dict create]
+  for {set level 0} {$level <= $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$input} {
+        set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      } else {
+        set iterms [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      }
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend found $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+            if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc place_port_registers {patterns depth band_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # the spine's rows near its north edge, which is the lower edge of the north partitions (the
+  # blocks above the die's centre that span a third of its width, unlike the SRAMs), with the fixed
+  # cells already in them; the short rows in the margins beside the partitions are left out
+  set die [$block getDieArea]
+  set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  set edge [$die yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] > $centre && 3 * ([$box xMax] - [$box xMin]) > [$die dx]} {
+      set edge [expr {min($edge, [$box yMin])}]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![string match channel_* [$row getName]] && [$box xMax] - [$box xMin] > 50 * $dbu && [$box yMax] <= $edge} {
+      lappend rows $row
+    }
+  }
+  set top [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+  set band {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box yMax] > $top - $band_um * $dbu} {
+      lappend band [list $row [$box yMin] [$box yMax] [$box xMin] [$box xMax] {}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set index 0
+    foreach item $band {
+      lassign $item row y_low y_high
+      if {[$box yMin] < $y_high && [$box yMax] > $y_low} {
+        lset band $index 5 [concat [lindex $band $index 5] [list [list [$box xMin] [$box xMax]]]]
+      }
+      incr index
+    }
+  }
+  set site [[[lindex $band 0 0] getSite] getWidth]
+
+  set placed {}
+  foreach name [ports_matching $patterns] {
+    set bterm [$block findBTerm $name]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set target [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach inst [port_registers $bterm $depth] {
+      if {[$inst isFixed]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      # the nearest free spot of one and a half times the register's width, each micron down
+      # counting as four across
+      set best ""
+      set index 0
+      foreach item $band {
+        lassign $item row y_low y_high x_low x_high taken
+        set start $x_low
+        foreach range [concat [lsort -integer -index 0 $taken] [list [list $x_high $x_high]]] {
+          lassign $range low high
+          set end [expr {min($low, $x_high) - 3 * $width / 2}]
+          if {$end >= $start} {
+            set x [expr {max($start, min($end, $target - $width / 2))}]
+            set x [expr {$x_low + (($x - $x_low) / $site) * $site}]
+            if {$x < $start} {
+              incr x $site
+            }
+            if {$x <= $end} {
+              set cost [expr {abs($x + $width / 2 - $target) + 4 * ($top - $y_high)}]
+              if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $index $x]
+              }
+            }
+          }
+          set start [expr {max($start, $high)}]
+        }
+        incr index
+      }
+      if {$best eq ""} {
+        fail "no spot for the port register [$inst getName] at the spine's edge"
+      }
+      lassign $best cost index x
+      lassign [lindex $band $index] row y_low
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y_low
+      $inst setPlacementStatus FIRM
+      lset band $index 5 [concat [lindex $band $index 5] [list [list $x [expr {$x + 3 * $width / 2}]]]]
+      lappend placed $inst
+    }
+  }
+  return $placed
 }

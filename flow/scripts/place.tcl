@@ -7,6 +7,13 @@ load_stage 2_floorplan
 set swapped [swap_scan_flops $scan_enable $scan_exclude]
 puts "swapped $swapped flops for scan flops"
 global_connect
+
+# port registers, fixed until the placement is done
+set port_registers {}
+if {[llength $port_register_patterns] > 0} {
+  set port_registers [place_port_registers $port_register_patterns 2 10.0]
+  puts "port registers: [llength $port_registers] at the spine's edge"
+}
 set wide [wide_nets 64]
 
 # global placement
@@ -87,6 +94,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose {*}$repair_setup_
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [dont_use_cells]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}$repair_setup_options
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 optimize_mirroring
 check_legal 3_place

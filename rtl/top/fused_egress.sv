@@ -237,18 +237,14 @@ module fused_egress #(
     end
   end
 
-  logic         port_clk;
+  // The port register takes a plain enable, not a clock gate. A gate is clocked ahead of its
+  // registers by its own tree, and its enable from fused_tready missed setup by 208 ps there.
   logic [127:0] port_inverted;
 
-  clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_free & (skid_valid | output_valid)),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_inverted <= skid_valid ? skid_inverted : tdata_inverted;
+  always_ff @(posedge clk) begin
+    if (port_free && (skid_valid || output_valid)) begin
+      port_inverted <= skid_valid ? skid_inverted : tdata_inverted;
+    end
   end
 
   always_ff @(posedge clk) begin
