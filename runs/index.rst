@@ -191,6 +191,18 @@ something. Times are from the machine of the run, on eight threads.
      - router 0 after eight passes (37,225 after the first); sign-off DRC
        1,785 (M4.W.3 only)
      - 112,031 um2 die, 79,998 cells after the clock tree
+   * - r17
+     - dfa_top
+     - 9bd3c38
+     - placement and clock tree from synthesis, with the port registers at
+       the spine's edge and balanced clock groups; global route running
+     - -120.5 placed (-51.6 on a global route of the placement, ideal
+       clocks), -122.7 after the clock tree (SS)
+     - -4,379 placed, -55,493 after the clock tree
+     - +10.4 at SS and -0.6 at FF after the clock tree (338 hold buffers)
+     - not run yet
+     - not run yet
+     - 112,151 um2 die, 81,607 cells after the clock tree
 
 Records
 -------
@@ -211,3 +223,4 @@ Records
 * r14, the top's routing layers, clock entry and partition clocks: r14-top-layers-and-clock-entry.rst
 * r15, the top placed, given its clock tree and routed, first pass: r15-top-first-route.rst
 * r16, the top's clock tree without delay chains, global route and first detailed route: r16-top-shallow-tree-and-route.rst
+* r17, the top with port registers at the spine's edge and balanced clock groups: r17-top-port-registers-and-clock-groups.rst
