@@ -217,3 +217,33 @@ partitions, and the bank read through the crossbar takes about 550 ps of the
        document gives the beat counts.
      - test=edges
      - passes, bench on commit f72490f
+
+Findings from implementation runs
+---------------------------------
+
+The plan was not reviewed again for the finding below. It came from a
+placement of the top, and its fix changes the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - F1
+     - serious
+     - The stream ports' wires cross a north partition, where no repeater
+       can stand. The wire of ``fused_tready`` took 133.8 ps and the first
+       two buffers in the spine 166.1 ps, so 300 ps of the 487 ps that its
+       450 ps budget leaves were gone before the port register's enable
+       (-107.5 ps at SS after placement), and registers that the placer
+       put deep in the spine lost another 300 ps.
+     - ``fused_tready`` enters in the north channel and reaches the spine
+       through six repeaters. The registers next to the other stream ports
+       are placed first, at the spine's north edge below their pins.
+     - r17
+     - the port paths still miss setup after the clock tree and on the
+       global route, see run r17

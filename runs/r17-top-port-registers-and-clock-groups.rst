@@ -176,3 +176,55 @@ After the tree 1,305 endpoints miss setup at SS on placement parasitics:
 The port paths pay the derate difference described above on a tree of
 770 ps, about 77 ps, which the placement of their registers does not
 recover.
+
+Global route
+------------
+
+``make top-global-route`` on 14 threads, with the repair on its wires on
+again. The global route ends with 4,288 overflow (r16: 2,531), 1,524 of it
+on M7 over the north partitions, and reads the paths much worse than the
+clock-tree stage did:
+
+::
+
+   M7             1226395        262793           21.43%             1 /  2 / 1524
+   Total          5927825       1792663           30.24%            20 / 10 / 4288
+   slow setup worst slack -259.7 ps, total negative slack -37641.1 ps
+   slow hold worst slack -44.4 ps, total negative slack -4591.6 ps
+   fast setup worst slack -200.1 ps, total negative slack -464.8 ps
+   fast hold worst slack -35.7 ps, total negative slack -2981.6 ps
+
+``repair_design`` mended 116 slew misses with 124 buffers, and the setup
+repair took TNS to -13.9 ns in its 1,500 steps, but not the worst path.
+The first run of the stage then went on to its hold repair, which took hold
+TNS from -9.1 ns to -0.65 ns in 15 minutes and then, as in r16, went on
+without gain at one register of the pixel converter:
+
+::
+
+   [INFO RSZ-0046] Found 1550 endpoints with hold violations.
+        1060 |     247 |     125 |            0 |    +0.1% | -52.255 | -651.804 | u_core.gen_group[1].u_pixel_convert.quarter_key[17]$_DFF_P_/D
+        1080 |     249 |     145 |            0 |    +0.1% | -52.255 | -651.804 | u_core.gen_group[1].u_pixel_convert.quarter_key[17]$_DFF_P_/D
+
+It was stopped, and the stage ran again with the hold repair off
+(``route_hold_repair 0``), so the detailed route starts from:
+
+::
+
+   slow setup worst slack -289.4 ps, total negative slack -13944.7 ps
+   slow hold worst slack -61.6 ps, total negative slack -12812.0 ps
+   fast setup worst slack -211.9 ps, total negative slack -473.3 ps
+   fast hold worst slack -59.0 ps, total negative slack -12738.4 ps
+
+A setup miss of 212 ps at FF, where cells are about twice as fast, is a
+wire. The worst output, ``fused_tdata[85]``, leaves its port register at
+the spine's edge (156.4, 308.3) through a buffer at (143.3, 293.2) to a
+``BUFx24`` at (136.9, 188.5), on the spine's south edge, whose net to the
+pin at (199.7, 503.0) has 435 um of global-route guides. An input shows
+the same: ``feature_tdata[10]`` reaches its register at (120.6, 312.9)
+through a buffer at (129.9, 247.1) in the middle of the spine. The band of
+port registers at the spine's north edge, with their muxes and input
+buffers, leaves no room there for the buffers that the repairs add to the
+same nets, and legalization puts them tens of microns away. The band needs
+more room per register, and the ports' own buffers need places beside
+their registers.

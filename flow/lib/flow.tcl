@@ -13,6 +13,7 @@ proc open_block {block} {
   # options of the routing stage's first global route, and whether the stage repairs on its wires
   set ::global_route_options {}
   set ::route_repair 1
+  set ::route_hold_repair 1
   # ports whose registers stand at the spine's edge below their pins (place_port_registers)
   set ::port_register_patterns {}
   # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)

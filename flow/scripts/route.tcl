@@ -25,7 +25,11 @@ if {$route_repair} {
     {*}$global_route_options
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
-  repair_hold $route_hold_margin_ps -verbose
+  if {$route_hold_repair} {
+    repair_hold $route_hold_margin_ps -verbose
+  } else {
+    puts "hold repair on the global route's wires is off for this block"
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt] \
