@@ -129,7 +129,7 @@ set clock_rules 0
 # with -max_iterations 1500 set, which did not bound it (run r16). Those registers were late by
 # their clock gate, which the clock stage now copies and balances, so the repair is on again.
 set route_repair 1
-# On the balanced tree of r17 the hold repair took TNS from -9.1 ns to -0.65 ns in 25 minutes and
+# On the balanced tree of r17 the hold repair took TNS from -9.1 ns to -0.65 ns in 15 minutes and
 # then again went on without gain, at -52.3 ps on one register of the pixel converter. The setup
 # and slew repairs stay, and hold is left to the routed database.
 set route_hold_repair 0
