@@ -196,7 +196,8 @@ something. Times are from the machine of the run, on eight threads.
      - 9bd3c38
      - placement and clock tree from synthesis, with the port registers at
        the spine's edge and balanced clock groups; global route with setup
-       and slew repair (hold repair stopped, no gain); detailed route started
+       and slew repair (hold repair stopped, no gain); detailed route
+       stopped in its fourth pass, not converging
      - -120.5 placed (-51.6 on a global route of the placement, ideal
        clocks), -122.7 after the clock tree, -289.4 on the global route
        after repair (SS)
@@ -205,7 +206,7 @@ something. Times are from the machine of the run, on eight threads.
      - +10.4 at SS and -0.6 at FF after the clock tree (338 hold buffers);
        -61.6 at SS and -59.0 at FF on the global route, not repaired
      - 4,288 (two extra iterations)
-     - not run yet
+     - router 17,886 after three passes (49,336 after the first), stopped
      - 112,151 um2 die, 81,607 cells after the clock tree
 
 Records

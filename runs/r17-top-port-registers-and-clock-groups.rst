@@ -228,3 +228,41 @@ buffers, leaves no room there for the buffers that the repairs add to the
 same nets, and legalization puts them tens of microns away. The band needs
 more room per register, and the ports' own buffers need places beside
 their registers.
+
+Detailed route (stopped)
+------------------------
+
+``make top-route`` on 14 threads from that global route. Its passes fell far
+more slowly than those of r16 (37,225, 6,279 and 5,502 after the first three
+passes):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 49336.
+   [INFO DRT-0267] cpu time = 07:44:31, elapsed time = 00:36:03, memory = 21216.38 (MB), peak = 25555.36 (MB)
+   [INFO DRT-0199]   Number of violations = 18322.
+   [INFO DRT-0267] cpu time = 08:12:24, elapsed time = 00:38:03, memory = 21346.68 (MB), peak = 26650.18 (MB)
+   [INFO DRT-0199]   Number of violations = 17886.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    675      0    478      0     69      0     41      0
+   Metal Spacing       33    322      0   1400      0    350      0    146      0     52      0     11
+   Short                0    958     89    949     34   1122     34    300     12    186      6     17
+
+The third pass removed 436 of 18,322, most of what is left lies on M2 to
+M4, and the run was stopped during its fourth pass, after 1 hour 45
+minutes. No final stage, GDS or sign-off run was made on r17, so the top's
+sign-off figures are still those of r16. The router's report gives no
+places until its fifth pass; the crowding of the port-register band at the
+spine's north edge, where the stream nets, their registers and the buffers
+of the repairs meet, is the likely cause but was not shown.
+
+What follows
+------------
+
+The next pass needs room at the spine's north edge: a deeper band with more
+free length beside each port register, and the ports' own buffers placed
+beside their registers. Hold is to be repaired on the routed database, since
+the repair on global-route wires stalls. The port paths need the derate on
+the tree reduced (a shallower tree, a faster channel) or useful skew within
+the 46.9 ps that the port skew allows. The new supply mesh is not yet
+measured by sign-off.
