@@ -249,8 +249,8 @@ passes):
    Short                0    958     89    949     34   1122     34    300     12    186      6     17
 
 The third pass removed 436 of 18,322, most of what is left lies on M2 to
-M4, and the run was stopped during its fourth pass, after 1 hour 45
-minutes. No final stage, GDS or sign-off run was made on r17, so the top's
+M4, and the run was stopped during its fourth pass, about two hours
+after it started. No final stage, GDS or sign-off run was made on r17, so the top's
 sign-off figures are still those of r16. The router's report gives no
 places until its fifth pass; the crowding of the port-register band at the
 spine's north edge, where the stream nets, their registers and the buffers
