@@ -45,9 +45,9 @@ left by the port's budget were gone before the first gate:
                              972.8   data arrival time
                             -107.5   slack (VIOLATED)
 
-Its pin now stands in the north channel beside the clock and reset, on the
-north edge as the requirements ask, and a chain of six fixed ``BUFx12f``
-repeaters brings it down the channel like them.
+Its pin now stands on the north edge above the north channel, beside the
+clock and reset, and a chain of six fixed ``BUFx12f`` repeaters brings it
+down the channel like them.
 
 Port registers
 --------------
@@ -96,7 +96,8 @@ Two changes replace the gate balancing of r16:
 
 * A gate with more than 64 registers spread over more than 40 um is copied
   before the tree is built, each copy at the centre of at most 64 of its
-  registers (51 copies of 25 gates).
+  registers (51 copies of 25 gates in the trial on r17a, 36 copies of 26
+  gates in the run).
 * Every group, the ungated registers, each gate's and each partition's
   flops (its pin, hung on the root net through a buffer half way, plus
   347 ps), is brought to the latest group by chains of ``BUFx4`` in front
