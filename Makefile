@@ -137,8 +137,10 @@ $(TOP)/hash/global_route: $(TOP)/4_cts.odb FORCE
 	$(call content_hash,$(TOP)/4_cts.odb flow/scripts/route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
 $(TOP)/hash/route: $(TOP)/5_1_global_route.odb FORCE
 	$(call content_hash,$(TOP)/5_1_global_route.odb flow/scripts/detail_route.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(TOP_ROUTE_THREADS))
-$(TOP)/hash/final: $(TOP)/5_route.odb FORCE
-	$(call content_hash,$(TOP)/5_route.odb flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_SDC),$(THREADS))
+$(TOP)/hash/extract: $(TOP)/5_route.odb FORCE
+	$(call content_hash,$(TOP)/5_route.odb flow/scripts/extract.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(THREADS))
+$(TOP)/hash/final: $(TOP)/5_route.spef FORCE
+	$(call content_hash,$(TOP)/5_route.odb $(TOP)/5_route.spef flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_SDC),$(THREADS))
 
 $(TOP)/1_synth.v: $(TOP)/hash/synth
 	@mkdir -p $(TOP)/logs
@@ -161,6 +163,10 @@ $(TOP)/5_1_global_route.odb: $(TOP)/hash/global_route
 
 $(TOP)/5_route.odb: $(TOP)/hash/route
 	$(TOP_RUN) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/detail_route.tcl > logs/5_route.log 2>&1
+
+# the routed top's parasitics for the repair round of the final stage
+$(TOP)/5_route.spef: $(TOP)/hash/extract
+	$(TOP_RUN) STAGE=5_route $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/extract.tcl > logs/5_route_extract.log 2>&1
 
 $(TOP)/6_final.odb: $(TOP)/hash/final
 	$(TOP_RUN) $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/finish.tcl > logs/6_final.log 2>&1

@@ -1048,9 +1048,10 @@ rows after placement. The spine height follows from the top's cell area at
 60% utilization of the spine, which gives 128.1 um for the current netlist
 and a die of 222.840 um by 503.280 um (112,151 um2). Standard cells stand
 in the spine only, apart from the repeaters of the channel ports (below).
-RTL freeze is not declared yet: the routed top misses its timing (runs r16
-and r17), and the last RTL change, the fused egress's plain port enable,
-came from the top's first sign-off run (run r16).
+The RTL is frozen at the fused egress's plain port enable, the last change,
+which the top's first sign-off run called for (run r16). The die outline
+above is fixed with it. A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit.
 
 The ports of the north and south edges that do not cross the partitions run
 down the channels between them: clock, reset and ``fused_tready`` in the

@@ -9,5 +9,5 @@ set bank_clock_edits {
   puts "eco: [llength $buffers] bank clock buffers"
 }
 if {[info exists ::env(ROUTED_REPAIR)]} {
-  repair_routed 0 10 $bank_clock_edits
+  repair_routed 0 10 [file join $build_dir 5_route.spef] $bank_clock_edits
 }

@@ -1,8 +1,8 @@
 # post-route repair
-# The routed repair round (repair_routed in the flow library) stopped the partition's detailed
-# router twice, so on the top it too runs only with ROUTED_REPAIR=1, and the routed database goes
-# on as it is. Nothing here extracts before the database is saved, because extraction drops the
-# router's patches.
-if {[info exists ::env(ROUTED_REPAIR)]} {
-  repair_routed 0 10
+# Hold is repaired on the routed database, because the repair on global-route wires went on
+# without gain at one register (runs r16 and r17). The detailed route of such a round went over
+# the whole partition again, 46 minutes for its first iteration after 839 hold buffers (run r18),
+# so on the top it runs only once routed_repair is set.
+if {$routed_repair} {
+  repair_routed 0 $route_hold_margin_ps [file join $build_dir 5_route.spef]
 }

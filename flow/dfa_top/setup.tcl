@@ -85,6 +85,10 @@ set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # them stand at the spine's north edge below their pins (place_port_registers). fused_tready comes
 # down the north channel instead.
 set port_register_patterns {offset_* feature_* fused_tdata* fused_tlast fused_tuser* fused_tvalid}
+# A band 10 um deep with half a register's width free beside each left the repair buffers of the
+# same nets no room, and legalization put them up to 120 um away (run r17).
+set port_band_um 20.0
+set port_register_room_factor 3.0
 
 # channel repeaters
 # Clock and reset come down the north channel, and the ring, ring_clk and scan up the south one,
@@ -130,9 +134,10 @@ set clock_rules 0
 # their clock gate, which the clock stage now copies and balances, so the repair is on again.
 set route_repair 1
 # On the balanced tree of r17 the hold repair took TNS from -9.1 ns to -0.65 ns in 15 minutes and
-# then again went on without gain, at -52.3 ps on one register of the pixel converter. The setup
-# and slew repairs stay, and hold is left to the routed database.
-set route_hold_repair 0
+# then again went on without gain, at -52.3 ps on one register of the pixel converter. It makes one
+# pass over the failing endpoints here, and what is left goes to the repair on the routed database.
+set route_hold_passes 1
+set routed_repair 0
 # The first pass of the top is routed however far its timing is from met, so that the layout's
 # other sign-off results are known while the timing is closed (run r09).
 set route_setup_gate_ps -1000

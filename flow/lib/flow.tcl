@@ -14,8 +14,10 @@ proc open_block {block} {
   set ::global_route_options {}
   set ::route_repair 1
   set ::route_hold_repair 1
+  set ::route_hold_passes 0
   # ports whose registers stand at the spine's edge below their pins (place_port_registers)
   set ::port_register_patterns {}
+  set ::port_register_room {}
   # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)
   set ::channel_ports {}
   set ::channel_step 45.0
@@ -28,6 +30,8 @@ proc open_block {block} {
   # the detailed router's last iteration, and the violations it may leave to sign-off's DRC
   set ::route_end_iteration 64
   set ::route_violations_allowed 0
+  # passes of the hold repair on the routed database, which otherwise can go on without gain
+  set ::routed_hold_passes 200
   uplevel #0 [list source [file join $block_dir setup.tcl]]
   file mkdir [file join $::build_dir reports]
   set threads 8
@@ -710,10 +714,15 @@ proc check_ceiling_guides {} {
   }
 }
 
-proc repair_routed {setup_margin hold_margin {edits {}}} {
-  global platform_dir build_dir
+# Parasitics come from an extraction in a session of its own (extract.tcl), because extraction
+# drops the router's patches from the database that is saved here.
+proc repair_routed {setup_margin hold_margin spef {edits {}}} {
+  global build_dir route_violations_allowed repair_setup_options routed_hold_passes
   route_layers
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_stage 5_route_extracted
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -726,11 +735,12 @@ proc repair_routed {setup_margin hold_margin {edits {}}} {
 
   global_route -start_incremental
   uplevel #0 $edits
-  repair_timing -setup -setup_margin $setup_margin
-  repair_hold $hold_margin {}
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+  repair_hold $hold_margin [list -max_passes $routed_hold_passes -verbose]
   detailed_placement
 
   set touched 0
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -739,6 +749,7 @@ proc repair_routed {setup_margin hold_margin {edits {}}} {
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -760,16 +771,16 @@ proc repair_routed {setup_margin hold_margin {edits {}}} {
       incr touched
     }
   }
-  puts "eco: $touched nets unrouted"
+  puts "eco: $changed cells new, moved or resized, $touched nets unrouted"
 
   # The routed wires take their tracks from the incremental global route, which can leave a tile
   # or two over capacity. The detailed router clears those, and its violations are counted.
   global_route -end_incremental -allow_congestion
   check_ceiling_guides
   detail_route_layers
-  detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 0
+  detailed_route -output_drc [file join $build_dir reports eco_drc.rpt] -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
+  if {$violations > $route_violations_allowed} {
     fail "$violations routing violations after the repair"
   }
   global_connect
@@ -1505,7 +1516,7 @@ proc port_registers {bterm depth} {
   return $found
 }
 
-proc place_port_registers {patterns depth band_um} {
+proc place_port_registers {patterns depth band_um room} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   # the spine's rows near its north edge, which is the lower edge of the north partitions (the
@@ -1561,8 +1572,8 @@ proc place_port_registers {patterns depth band_um} {
         continue
       }
       set width [[$inst getMaster] getWidth]
-      # the nearest free spot of one and a half times the register's width, each micron down
-      # counting as four across
+      # the nearest free spot of room times the register's width, each micron down counting as
+      # four across
       set best ""
       set index 0
       foreach item $band {
@@ -1570,7 +1581,7 @@ proc place_port_registers {patterns depth band_um} {
         set start $x_low
         foreach range [concat [lsort -integer -index 0 $taken] [list [list $x_high $x_high]]] {
           lassign $range low high
-          set end [expr {min($low, $x_high) - 3 * $width / 2}]
+          set end [expr {min($low, $x_high) - int($room * $width)}]
           if {$end >= $start} {
             set x [expr {max($start, min($end, $target - $width / 2))}]
             set x [expr {$x_low + (($x - $x_low) / $site) * $site}]
@@ -1592,13 +1603,73 @@ proc place_port_registers {patterns depth band_um} {
         fail "no spot for the port register [$inst getName] at the spine's edge"
       }
       lassign $best cost index x
-      lassign [lindex $band $index] row y_low
+      lassign [lindex $band $index] row y_low y_high
       $inst setOrient [$row getOrient]
       $inst setLocation $x $y_low
       $inst setPlacementStatus FIRM
-      lset band $index 5 [concat [lindex $band $index 5] [list [list $x [expr {$x + 3 * $width / 2}]]]]
+      set x_end [expr {$x + int($room * $width)}]
+      lset band $index 5 [concat [lindex $band $index 5] [list [list $x $x_end]]]
+      # The room beside the register is held by a blockage until the repairs, whose buffers on
+      # the same nets otherwise land tens of microns away (run r17).
+      lappend ::port_register_room [odb::dbBlockage_create $block [expr {$x + $width}] $y_low $x_end $y_high]
       lappend placed $inst
     }
   }
   return $placed
+}
+
+proc free_port_register_room {} {
+  foreach blockage $::port_register_room {
+    odb::dbBlockage_destroy $blockage
+  }
+  set ::port_register_room {}
+}
+
+# each port's own buffer to the room beside the nearest port register on its net
+proc place_port_buffers {patterns registers} {
+  set block [ord::get_db_block]
+  set fixed [dict create]
+  foreach inst $registers {
+    dict set fixed [$inst getName] 1
+  }
+  set moved 0
+  foreach name [ports_matching $patterns] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {[[$buffer getMaster] getType] ne "CORE" || [$buffer isFixed] || [dict exists $fixed [$buffer getName]]} {
+        continue
+      }
+      set best ""
+      foreach other [$buffer getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || $other_net eq $net || [$other_net isSpecial]} {
+          continue
+        }
+        foreach load [$other_net getITerms] {
+          set inst [$load getInst]
+          if {![dict exists $fixed [$inst getName]]} {
+            continue
+          }
+          set box [$inst getBBox]
+          set distance [expr {abs([$box xMin] - [lindex [$buffer getLocation] 0]) + abs([$box yMin] - [lindex [$buffer getLocation] 1])}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+          }
+        }
+      }
+      if {$best ne ""} {
+        set register [lindex $best 1]
+        set box [$register getBBox]
+        $buffer setOrient [$register getOrient]
+        $buffer setLocation [$box xMax] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  return $moved
 }

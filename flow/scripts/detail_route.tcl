@@ -10,7 +10,7 @@ detail_route_layers
 
 # detailed route
 detailed_route -output_drc [file join $build_dir reports 5_route_drc.rpt] \
-  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 5 -verbose 1 \
+  -output_maze [file join $build_dir reports 5_maze.log] -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $route_end_iteration
 
 # antennas

@@ -11,7 +11,7 @@ global_connect
 # port registers, fixed until the placement is done
 set port_registers {}
 if {[llength $port_register_patterns] > 0} {
-  set port_registers [place_port_registers $port_register_patterns 2 10.0]
+  set port_registers [place_port_registers $port_register_patterns 2 $port_band_um $port_register_room_factor]
   puts "port registers: [llength $port_registers] at the spine's edge"
 }
 set wide [wide_nets 64]
@@ -65,10 +65,13 @@ if {$placement_fanout_limit > 0} {
   global_placement -timing_driven {*}$placement_options
   puts "channel fill: [close_channels [list [cell_name FILLER $main_vt] [cell_name FILLERxp5 $main_vt]]] fillers"
   save_stage 3_2_timing_place
+  free_port_register_room
+  puts "port buffers beside their registers: [place_port_buffers $port_register_patterns $port_registers]"
   estimate_parasitics -placement
   repair_design
 } else {
   close_channels [list [cell_name FILLER $main_vt] [cell_name FILLERxp5 $main_vt]]
+  free_port_register_room
   repair_design
   rebuffer_wide_nets $wide
 }

@@ -26,7 +26,11 @@ if {$route_repair} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
   if {$route_hold_repair} {
-    repair_hold $route_hold_margin_ps -verbose
+    set hold_options -verbose
+    if {$route_hold_passes > 0} {
+      lappend hold_options -max_passes $route_hold_passes
+    }
+    repair_hold $route_hold_margin_ps $hold_options
   } else {
     puts "hold repair on the global route's wires is off for this block"
   }
