@@ -244,6 +244,9 @@ placement of the top, and its fix changes the floorplan.
      - ``fused_tready`` enters in the north channel and reaches the spine
        through six repeaters. The registers next to the other stream ports
        are placed first, at the spine's north edge below their pins.
-     - r17
-     - the port paths still miss setup after the clock tree and on the
-       global route, see run r17
+     - r17, r18
+     - the port paths still miss setup at sign-off (r18: -146.4 ps at the
+       fused outputs), because the long-wire buffers that repair puts on
+       their nets over the partition are legalized deep in the spine and
+       the global router sees too little of M7 there; a trial global route
+       with both mended read -18.6 ps, see run r18

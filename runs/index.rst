@@ -208,6 +208,21 @@ something. Times are from the machine of the run, on eight threads.
      - 4,288 (two extra iterations)
      - router 17,886 after three passes (49,336 after the first), stopped
      - 112,151 um2 die, 81,607 cells after the clock tree
+   * - r18
+     - dfa_top
+     - faa101d
+     - placement, clock tree, global route with setup repair and one pass
+       of hold repair, detailed route, GDS; sign-off of timing, power and
+       IR, layout and LVS
+     - -157.2 placed, -117.4 after the clock tree, -249.8 on the global
+       route after repair, -156.4 at sign-off (SS)
+     - -6,690 placed, -23,568 after the clock tree, -6,164 on the global
+       route, -13,110 at sign-off
+     - +9.0 at FF after the clock tree (8,193 hold buffers); -13.8 at SS
+       and -12.1 at FF at sign-off
+     - 4,050 (two extra iterations)
+     - router 0 after six passes; sign-off DRC not run on this GDS
+     - 112,151 um2 die, 82,459 cells in the final netlist
 
 Records
 -------
@@ -229,3 +244,4 @@ Records
 * r15, the top placed, given its clock tree and routed, first pass: r15-top-first-route.rst
 * r16, the top's clock tree without delay chains, global route and first detailed route: r16-top-shallow-tree-and-route.rst
 * r17, the top with port registers at the spine's edge and balanced clock groups: r17-top-port-registers-and-clock-groups.rst
+* r18, the top with room beside its port registers, routed and judged in parts: r18-top-port-band-room.rst
