@@ -119,6 +119,11 @@ set route_ceiling_layer M8
 # after two extra iterations and goes on with that overflow, which the detailed router has to
 # clear.
 set global_route_options {-allow_congestion -congestion_iterations 2}
+# Over the north-east partition the feature and fused pins stand one every three M7 tracks, and at
+# the default adjustment the global router counted three tracks a gcell there and sent their nets
+# down the east margin on M3 and M5. With M7 at its full capacity a trial on the clock tree of r18
+# left 644 overflow instead of 4,050, two of it on M7.
+set route_layer_adjustments {M7 0.0}
 # The tree builder gives the roots of its 251 gate trees and of the register tree wide rules. Where
 # the clock routing overflows, the global router drops one net's rule and starts its iterations
 # again, one net at a time: 15 of the 510 nets in ten minutes (run r16). The rules are taken off

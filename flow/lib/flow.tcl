@@ -1618,6 +1618,52 @@ proc place_port_registers {patterns depth band_um room} {
   return $placed
 }
 
+# The long-wire buffers that repair puts on a stream port's net stand over the north partitions,
+# where no row is, and the detailed placer, which searches only some 27 um around a cell, left 110
+# of them deep in the spine (run r18). Each cell on a port's net outside the band of port
+# registers goes to the band's top below its pin before the next legalization.
+proc pull_port_cells {patterns} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set top 0
+  set bottom ""
+  set bterms {}
+  foreach name [ports_matching $patterns] {
+    set bterm [$block findBTerm $name]
+    lappend bterms $bterm
+    foreach inst [port_registers $bterm 2] {
+      set y [lindex [$inst getLocation] 1]
+      set top [expr {max($top, $y)}]
+      set bottom [expr {$bottom eq "" ? $y : min($bottom, $y)}]
+    }
+  }
+  if {$bottom eq ""} {
+    return 0
+  }
+  set moved 0
+  foreach bterm $bterms {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set y [lindex [$inst getLocation] 1]
+      if {$y < $bottom || $y > $top + 2 * $dbu} {
+        $inst setLocation $pin_x $top
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "port cells pulled to the band: $moved"
+  return $moved
+}
+
 proc free_port_register_room {} {
   foreach blockage $::port_register_room {
     odb::dbBlockage_destroy $blockage

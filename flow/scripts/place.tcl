@@ -69,6 +69,7 @@ if {$placement_fanout_limit > 0} {
   puts "port buffers beside their registers: [place_port_buffers $port_register_patterns $port_registers]"
   estimate_parasitics -placement
   repair_design
+  pull_port_cells $port_register_patterns
 } else {
   close_channels [list [cell_name FILLER $main_vt] [cell_name FILLERxp5 $main_vt]]
   free_port_register_room
@@ -100,6 +101,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}$repair_setup_o
 foreach inst $port_registers {
   $inst setPlacementStatus PLACED
 }
+pull_port_cells $port_register_patterns
 detailed_placement
 optimize_mirroring
 check_legal 3_place

@@ -20,6 +20,7 @@ report_stage 5_1_global_route_before_repair
 if {$route_repair} {
   repair_design
   global_route -start_incremental
+  pull_port_cells $port_register_patterns
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt] \
     {*}$global_route_options
@@ -35,6 +36,7 @@ if {$route_repair} {
     puts "hold repair on the global route's wires is off for this block"
   }
   global_route -start_incremental
+  pull_port_cells $port_register_patterns
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt] \
     {*}$global_route_options
