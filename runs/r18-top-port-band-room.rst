@@ -269,3 +269,25 @@ Shift mode meets setup and misses hold on the same endpoints as func
 mode. No repair ran on the routed database. The drop's worst cells and the
 worst slew stand in the west margin rows beside the north-west partition,
 where the routing stage's repair put buffers.
+
+The project's own checks on the final layout: check-ir-maps passes on the
+sign-off drop (1.631% on VDD, 1.435% on VSS, worst in the west margin
+rows), check-slvt (2.90%) and check-sram-pin-drc pass, check-clock-tree
+passes (the SDC sets no clock-path slew limit on this level, so slew is
+printed and not judged), and check-flat-timing fails in func mode with the
+partitions' own paths included: setup -156.5 ps at SS and -65.5 ps at FF,
+hold -13.8 ps at SS and -12.1 ps at FF.
+
+.. image:: dfa_top_ir_VDD_r18.png
+   :width: 220
+   :alt: VDD drop of the r18 top, highest in the spine's west and east margins
+
+The clock items read on the routed tree:
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.093877 ns (at most 0.04685), u_core.u_feature_ingress.head[164]$_DFF_P_/CLK at 0.4979, mean 0.5918; 134 of 2282 port registers over
+   fail slew/func/TT: 193.55 ps (at most 60), u_core.gen_group[2].u_tile_dispatch.rest[180]$_DFF_P_/CLK; 53 of 16114 pins over
+
+r16 had 1,067 port registers over, up to 267.6 ps. The groups were
+balanced on placement parasitics, and nothing balanced the routed tree.
