@@ -291,3 +291,8 @@ The clock items read on the routed tree:
 
 r16 had 1,067 port registers over, up to 267.6 ps. The groups were
 balanced on placement parasitics, and nothing balanced the routed tree.
+
+check-scan-shift passes on the final netlists of the top and its four
+partitions: a pattern goes through all seven chains (four partition
+chains of 3,999 flops, two top chains of 7,941 and the ring chain of 204)
+in 15,946 cycles.
