@@ -223,6 +223,17 @@ something. Times are from the machine of the run, on eight threads.
      - 4,050 (two extra iterations)
      - router 0 after six passes; sign-off DRC not run on this GDS
      - 112,151 um2 die, 82,459 cells in the final netlist
+   * - r19
+     - dfa_top
+     - 535e978
+     - placement with the port cells pulled below their pins (clock tree
+       and routing running when recorded)
+     - -25.3 placed (SS), +54.1 at FF
+     - -32 placed
+     - not run
+     - not run
+     - not run
+     - 68,103 cells placed
 
 Records
 -------
@@ -245,3 +256,4 @@ Records
 * r16, the top's clock tree without delay chains, global route and first detailed route: r16-top-shallow-tree-and-route.rst
 * r17, the top with port registers at the spine's edge and balanced clock groups: r17-top-port-registers-and-clock-groups.rst
 * r18, the top with room beside its port registers, routed and judged in parts: r18-top-port-band-room.rst
+* r19, the top with its port cells pulled below their pins: r19-top-port-cells-and-m7.rst

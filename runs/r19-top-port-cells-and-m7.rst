@@ -1,0 +1,43 @@
+r19: the top with its port cells pulled below their pins
+=========================================================
+
+The fourth pass of the top, on the RTL and synthesis of r17 and r18, with
+the two fixes that r18 found (commit 535e978): every cell on a stream
+port's net that stands outside the port-register band goes to the band's
+top below its pin before each legalization after a repair
+(``pull_port_cells``), and the global router gets M7 at full capacity
+(``route_layer_adjustments {M7 0.0}``). The stages run on eight threads.
+
+Placement
+---------
+
+``make top-place``. The first call after ``repair_design`` pulled 653
+cells, the one before the last legalization none, and that legalization
+moved no cell more than 1.6 um:
+
+::
+
+   port cells pulled to the band: 653
+   port cells pulled to the band: 0
+   slow setup worst slack -25.3 ps, total negative slack -31.7 ps     (3_place)
+   fast setup worst slack 54.1 ps, total negative slack 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup at SS
+     - TNS at SS
+     - setup at FF
+   * - r18
+     - -157.2 ps
+     - -6,689.5 ps
+     - -80.0 ps
+   * - r19
+     - -25.3 ps
+     - -31.7 ps
+     - +54.1 ps
+
+This is within the 5% of the period (-47 ps) that the placed design may
+miss. The clock tree, routing and sign-off of this pass had not run when
+this record was written.
