@@ -226,11 +226,11 @@ something. Times are from the machine of the run, on eight threads.
    * - r19
      - dfa_top
      - 535e978
-     - placement with the port cells pulled below their pins (clock tree
-       and routing running when recorded)
-     - -25.3 placed (SS), +54.1 at FF
-     - -32 placed
-     - not run
+     - placement with the port cells pulled below their pins, clock tree
+       (routing running when recorded)
+     - -25.3 placed, -46.5 after the clock tree (SS); +61.0 at FF
+     - -32 placed, -8,039 after the clock tree
+     - +8.8 at FF after the clock tree (3,122 hold buffers)
      - not run
      - not run
      - 68,103 cells placed

@@ -39,5 +39,21 @@ moved no cell more than 1.6 um:
      - +54.1 ps
 
 This is within the 5% of the period (-47 ps) that the placed design may
-miss. The clock tree, routing and sign-off of this pass had not run when
-this record was written.
+miss.
+
+Clock tree
+----------
+
+``make top-cts``, with the tree of r18:
+
+::
+
+   [INFO RSZ-0046] Found 9243 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3122 hold buffers.
+   slow setup worst slack -46.5 ps, total negative slack -8038.6 ps    (4_cts)
+   slow hold worst slack 21.1 ps, total negative slack 0.0 ps
+   fast setup worst slack 61.0 ps, total negative slack 0.0 ps
+   fast hold worst slack 8.8 ps, total negative slack 0.0 ps
+
+r18 read -117.4 ps at SS here, with 8,193 hold buffers. The routing and
+sign-off of this pass had not run when this record was written.
