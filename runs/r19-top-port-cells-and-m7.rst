@@ -55,5 +55,25 @@ Clock tree
    fast setup worst slack 61.0 ps, total negative slack 0.0 ps
    fast hold worst slack 8.8 ps, total negative slack 0.0 ps
 
-r18 read -117.4 ps at SS here, with 8,193 hold buffers. The routing and
-sign-off of this pass had not run when this record was written.
+r18 read -117.4 ps at SS here, with 8,193 hold buffers.
+
+Global route
+------------
+
+``make top-global-route`` on 14 threads. With M7 at full capacity the
+overflow is 334 (r18: 4,050), 310 of it on M5 and 2 on M7, and before any
+repair the paths read:
+
+::
+
+   slow setup worst slack -111.0 ps, total negative slack -13299.5 ps
+   slow hold worst slack -27.4 ps, total negative slack -1609.7 ps
+   fast setup worst slack 81.4 ps, total negative slack 0.0 ps
+   fast hold worst slack -27.1 ps, total negative slack -1738.8 ps
+
+(r18: -218.6 ps at SS and -172.6 ps at FF.) The worst path at SS is no
+longer a port: it is the enable of a copy of the fused egress's output
+clock gate, driven by an ``INVx1`` with 14 loads and 447 ps of slew, which
+the stage's repair is there to mend; the fused outputs follow at -64.6 ps.
+The repair, the detailed route and sign-off of this pass had not run when
+this record was written.
