@@ -221,7 +221,8 @@ something. Times are from the machine of the run, on eight threads.
      - +9.0 at FF after the clock tree (8,193 hold buffers); -13.8 at SS
        and -12.1 at FF at sign-off
      - 4,050 (two extra iterations)
-     - router 0 after six passes; sign-off DRC not run on this GDS
+     - router 0 after six passes; sign-off DRC: M4.W.3 at 1,649 places, all
+       inside the partitions' SRAMs (the 'tool:' row), every other rule passes
      - 112,151 um2 die, 82,459 cells in the final netlist
    * - r19
      - dfa_top

@@ -296,3 +296,15 @@ check-scan-shift passes on the final netlists of the top and its four
 partitions: a pattern goes through all seven chains (four partition
 chains of 3,999 flops, two top chains of 7,941 and the ring chain of 204)
 in 15,946 cycles.
+
+Sign-off's DRC (``--only drc``, 6,499 s beside the next pass) passes
+every rule but M4.W.3, the rule of the top's 'tool:' row:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 6499 s
+           fail rule/M4.W.3: 1649 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+All 1,649 markers lie inside the outlines of the partitions' SRAMs, taken
+from the partition's DEF and the four placements and orientations of the
+partition in the top's DEF.
