@@ -228,12 +228,12 @@ something. Times are from the machine of the run, on eight threads.
      - dfa_top
      - 535e978
      - placement with the port cells pulled below their pins, clock tree,
-       global route (its repair running when recorded)
-     - -25.3 placed, -46.5 after the clock tree, -111.0 on the global
-       route before repair (SS); +81.4 at FF
-     - -32 placed, -8,039 after the clock tree, -13,300 on the global route
-     - +8.8 at FF after the clock tree (3,122 hold buffers); -27.4 at SS on
-       the global route before repair
+       global route with repair (detailed route not run when recorded)
+     - -25.3 placed, -46.5 after the clock tree, -31.9 on the global
+       route after repair (SS); +91.5 at FF
+     - -32 placed, -8,039 after the clock tree, -491 on the global route
+     - +8.8 at FF after the clock tree (3,122 hold buffers); +10.7 at SS
+       and -9.8 at FF on the global route (191 more)
      - 334 (two extra iterations)
      - not run
      - 68,103 cells placed

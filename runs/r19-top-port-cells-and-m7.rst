@@ -75,5 +75,19 @@ repair the paths read:
 longer a port: it is the enable of a copy of the fused egress's output
 clock gate, driven by an ``INVx1`` with 14 loads and 447 ps of slew, which
 the stage's repair is there to mend; the fused outputs follow at -64.6 ps.
-The repair, the detailed route and sign-off of this pass had not run when
-this record was written.
+The stage's repair then mended the slew and most of setup, and its one
+pass of hold repair found 654 endpoints and inserted 191 buffers. The
+detailed route starts from:
+
+::
+
+   slow setup worst slack -31.9 ps, total negative slack -491.4 ps
+   slow hold worst slack 10.7 ps, total negative slack 0.0 ps
+   fast setup worst slack 91.5 ps, total negative slack 0.0 ps
+   fast hold worst slack -9.8 ps, total negative slack -15.7 ps
+
+(r18: -249.8 ps and -6,163.9 ps at SS, hold -15.6 ps.) The worst paths
+left are ``offset_tdata`` into the offset ingress's head registers
+(-31.9 ps) and ``fused_tready`` into the fused egress (-14.6 ps). The
+detailed route and sign-off of this pass had not run when this record was
+written.
