@@ -6,3 +6,15 @@
 if {$routed_repair} {
   repair_routed 0 $route_hold_margin_ps [file join $build_dir 5_route.spef]
 }
+
+# threshold swaps
+# Paths that still miss on the routed top get faster flavours of their cells for setup, or slower
+# ones for hold. A flavour keeps the cell's outline and pins, so no wire changes, and a swap that
+# leaves the cell's other check under 5 ps is taken back.
+source [file join $flow_dir scripts vt_swap.tcl]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir 5_route.spef]
+}
+set swapped [swap_vt max 5 5 6 1000]
+incr swapped [swap_vt min 5 5 4 1000]
+puts "eco: $swapped threshold swaps"
