@@ -155,3 +155,93 @@ proc swap_vt {kind margin_ps other_margin_ps rounds max_endpoints} {
   sta::arrivals_invalid
   return $total
 }
+
+# clock cells from a register's clock pin up to the root, leaf first
+proc clock_path_cells {register} {
+  set cells {}
+  set pin [get_pins $register/CLK]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    set ref [get_property $inst ref_name]
+    lappend cells [get_full_name $inst]
+    if {[string match ICG* $ref]} {
+      set pin [get_pins [get_full_name $inst]/CLK]
+    } else {
+      set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+    }
+  }
+  return $cells
+}
+
+# Port registers whose clock arrives at the slow corner more than the limit from their mean get
+# every clock cell above them one flavour slower (early) or faster (late), round by round. A cell is
+# swapped only where every port register below it lies on the same side of the mean, so that none
+# moves away from it.
+proc balance_port_clocks {registers limit_ps rounds} {
+  set paths {}
+  set below {}
+  foreach register $registers {
+    set cells [clock_path_cells $register]
+    dict set paths $register $cells
+    foreach cell $cells {
+      dict lappend below $cell $register
+    }
+  }
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals {}
+    foreach register $registers {
+      dict set arrivals $register [get_property [get_pins $register/CLK] arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set outside 0
+    set swaps {}
+    foreach register $registers {
+      set offset [expr {[dict get $arrivals $register] - $mean}]
+      if {abs($offset) <= $limit_ps} {
+        continue
+      }
+      incr outside
+      set step [expr {$offset < 0 ? -1 : 1}]
+      foreach cell [dict get $paths $register] {
+        if {[dict exists $swaps $cell]} {
+          continue
+        }
+        set same 1
+        foreach other [dict get $below $cell] {
+          if {([dict get $arrivals $other] - $mean) * $step <= 0} {
+            set same 0
+            break
+          }
+        }
+        if {!$same} {
+          break
+        }
+        set ref [get_property [get_cells $cell] ref_name]
+        set target [vt_variant $ref $step]
+        if {$target ne ""} {
+          dict set swaps $cell $target
+        }
+      }
+    }
+    puts [format "port clocks round %d: mean %.1f ps, %d of %d registers over %.1f ps, %d swaps" \
+      $round $mean $outside [llength $registers] $limit_ps [dict size $swaps]]
+    if {[dict size $swaps] == 0} {
+      break
+    }
+    dict for {cell target} $swaps {
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    }
+    incr total [dict size $swaps]
+  }
+  sta::arrivals_invalid
+  return $total
+}
