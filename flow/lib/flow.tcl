@@ -1640,6 +1640,9 @@ proc pull_port_cells {patterns} {
   if {$bottom eq ""} {
     return 0
   }
+  # A cell in the band's rows but far to one side of its pin drew the port's wire along the die's
+  # edge on M3 (offset_tdata in run r19), so cells are pulled across as well as up.
+  set max_offset [expr {10 * $dbu}]
   set moved 0
   foreach bterm $bterms {
     set net [$bterm getNet]
@@ -1652,8 +1655,8 @@ proc pull_port_cells {patterns} {
       if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
         continue
       }
-      set y [lindex [$inst getLocation] 1]
-      if {$y < $bottom || $y > $top + 2 * $dbu} {
+      lassign [$inst getLocation] x y
+      if {$y < $bottom || $y > $top + 2 * $dbu || abs($x - $pin_x) > $max_offset} {
         $inst setLocation $pin_x $top
         $inst setPlacementStatus PLACED
         incr moved
