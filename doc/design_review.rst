@@ -244,9 +244,10 @@ placement of the top, and its fix changes the floorplan.
      - ``fused_tready`` enters in the north channel and reaches the spine
        through six repeaters. The registers next to the other stream ports
        are placed first, at the spine's north edge below their pins.
-     - r17, r18
-     - the port paths still miss setup at sign-off (r18: -146.4 ps at the
-       fused outputs), because the long-wire buffers that repair puts on
-       their nets over the partition are legalized deep in the spine and
-       the global router sees too little of M7 there; a trial global route
-       with both mended read -18.6 ps, see run r18
+     - r17, r18, r19
+     - the fused outputs came within 16.6 ps at sign-off in r19 (r18:
+       -146.4 ps), once their buffers were pulled below the pins and the
+       global router saw M7 at full capacity; the offset inputs still miss
+       by 145.8 ps, because their first buffers stood in the west margin,
+       and every input's first buffer sees up to 711.5 ps of slew from the
+       wire over the partition, see run r19
