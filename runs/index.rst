@@ -226,17 +226,21 @@ something. Times are from the machine of the run, on eight threads.
      - 112,151 um2 die, 82,459 cells in the final netlist
    * - r19
      - dfa_top
-     - 535e978
+     - 535e978, final stage dc811a7
      - placement with the port cells pulled below their pins, clock tree,
-       global route with repair (detailed route not run when recorded)
+       global route with repair, detailed route, final stage with threshold
+       swaps, GDS; sign-off of timing, power and IR, layout and LVS, DRC
      - -25.3 placed, -46.5 after the clock tree, -31.9 on the global
-       route after repair (SS); +91.5 at FF
-     - -32 placed, -8,039 after the clock tree, -491 on the global route
+       route after repair, -128.1 final (flow), -145.8 at sign-off (SS)
+     - -32 placed, -8,039 after the clock tree, -491 on the global route,
+       -10,110 at sign-off
      - +8.8 at FF after the clock tree (3,122 hold buffers); +10.7 at SS
-       and -9.8 at FF on the global route (191 more)
+       and -9.8 at FF on the global route (191 more); met at sign-off
      - 334 (two extra iterations)
-     - not run
-     - 68,103 cells placed
+     - router 6 (M6 shorts of one net over a partition); sign-off DRC: M4.W.3
+       at 1,649 places (the 'tool:' row) in 235 of 1,173 windows; routing
+       and LVS fail on the short
+     - 112,151 um2 die, 81,765 cells in the final netlist
 
 Records
 -------
@@ -259,4 +263,4 @@ Records
 * r16, the top's clock tree without delay chains, global route and first detailed route: r16-top-shallow-tree-and-route.rst
 * r17, the top with port registers at the spine's edge and balanced clock groups: r17-top-port-registers-and-clock-groups.rst
 * r18, the top with room beside its port registers, routed and judged in parts: r18-top-port-band-room.rst
-* r19, the top with its port cells pulled below their pins: r19-top-port-cells-and-m7.rst
+* r19, the top with its port cells pulled below their pins, routed, swapped and judged in parts: r19-top-port-cells-and-m7.rst
