@@ -260,7 +260,10 @@ global router's M7 capacity nor the port cells' placement gives yet.
 The project's own checks on r19: flat timing fails in func (setup
 -149.2 ps at SS and -16.5 ps at FF, hold +15.9 ps at SS and -4.4 ps at FF)
 and passes in shift, SLVT is 2.89% of 81,765 cells, the scan shift passes
-through all seven chains (15,946 cycles), and the IR maps show the same
+through all seven chains (15,946 cycles), the SRAM pin DRC finds no
+M4.W.3 marker with the SRAMs' pins drawn, the clock tree check passes
+(its slew is not judged, since the SDC sets no clock-path limit; it reads
+the same 144.5 ps at TT), and the IR maps show the same
 two peaks as sign-off (runs/dfa_top_ir_VDD_r19.png,
 runs/dfa_top_ir_VSS_r19.png). The layout is runs/dfa_top_layout_r19.png.
 No whole sign-off run was made, so runs/signoff.csv has no row for the
