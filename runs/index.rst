@@ -241,6 +241,20 @@ something. Times are from the machine of the run, on eight threads.
        at 1,649 places (the 'tool:' row) in 235 of 1,173 windows; routing
        and LVS fail on the short
      - 112,151 um2 die, 81,765 cells in the final netlist
+   * - r20
+     - dfa_top
+     - 8c9a8c1
+     - placement with the port cells pulled across as well as up, clock
+       tree, global route with repair (detailed route not run when
+       recorded)
+     - -31.3 placed, -45.9 after the clock tree, -79.7 on the global
+       route after repair (SS); +99.5 at FF
+     - -60 placed, -9,455 after the clock tree, -3,692 on the global route
+     - -7.5 at FF after the clock tree (33 hold buffers); -3.9 at SS and
+       -2.2 at FF on the global route (180 more)
+     - 639 (307 on M7)
+     - not run
+     - 82,528 cells after the global route's repair
 
 Records
 -------
@@ -264,3 +278,4 @@ Records
 * r17, the top with port registers at the spine's edge and balanced clock groups: r17-top-port-registers-and-clock-groups.rst
 * r18, the top with room beside its port registers, routed and judged in parts: r18-top-port-band-room.rst
 * r19, the top with its port cells pulled below their pins, routed, swapped and judged in parts: r19-top-port-cells-and-m7.rst
+* r20, the top with its port cells pulled across as well as up, to the global route: r20-top-port-cells-across.rst
