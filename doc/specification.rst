@@ -1047,7 +1047,8 @@ The implemented partition is 100.386 um by 177.120 um, at 54.0% of its
 rows after placement. The spine height follows from the top's cell area at
 60% utilization of the spine, which gives 128.1 um for the current netlist
 and a die of 222.840 um by 503.280 um (112,151 um2). Standard cells stand
-in the spine only, apart from the repeaters of the channel ports (below).
+in the spine only, apart from the repeaters of the channel and stream ports
+(below).
 The RTL is frozen at the fused egress's plain port enable, the last change,
 which the top's first sign-off run called for (run r16). The die outline
 above is fixed with it. A later RTL change needs a reason from a report, a
@@ -1083,12 +1084,19 @@ through its six repeaters at about 190 ps at SS.
      - east
      - along the spine, within its height
 
-The stream wires cross the north partitions on M7, where no repeater can
-stand, so the registers next to the stream ports (within two cells of each
-offset and feature input and each fused output but ``fused_tready``) are
-placed before the rest, in the top 10 um of the spine below their pins, and
-stay fixed until placement is done. A register placed freely took 300 ps
-more from the spine's edge (run r17).
+The stream wires cross the north partitions on M7. Each stream port over a
+partition has a fixed ``BUFx12f`` repeater under its pin, in 26 rows between the partition's halo and the
+core's north edge that only these repeaters use, so that each wire runs
+straight down its pin's track from a strong cell. Driven by the specified
+``BUFx4`` alone, these wires gave the ports' first cells up to 711.5 ps of
+slew at SS, and a wire whose first cell stood to one side of its pin was
+moved sideways over a partition on M6, where it shorted to the partition's
+grid (run r19). No cell can stand over the partitions, so the registers next
+to the stream ports (within two cells of each offset and feature input and
+each fused output but ``fused_tready``) are placed before the rest, in the
+top 20 um of the spine below their pins, and stay fixed until placement is
+done. A register placed freely took 300 ps more from the spine's edge (run
+r17).
 
 The link's first stage sits about one third of the way from the west edge and
 its second stage about two thirds, so each of the three cycles from edge to

@@ -155,12 +155,16 @@ place_macro -macro_name [lindex $lateral_srams 1] \
 # in the south one. Their wires are 190 um long, and with no cell on the way the clock reached the
 # spine with over 500 ps of slew at SS (run r14). Each channel therefore has bands of rows of its
 # own, at most channel_step apart, that only the ports' fixed repeaters use (channel_repeaters).
+# The stream ports over the north partitions have one repeater each under their pin, in rows
+# between the partitions and the die's edge that only these use (edge_repeater).
 set macro_halo 1.08
 set channel_low [expr {$west_x + $group_width + $macro_halo}]
 set channel_high [expr {$east_x - $macro_halo}]
 set core_top [expr {$die_height - $core_inset_y}]
 set north_channel_rows [channel_rows north $channel_low $channel_high $core_top $spine_top $channel_step 4]
 set south_channel_rows [channel_rows south $channel_low $channel_high $core_inset_y $spine_bottom $channel_step 4]
+set edge_row_count [edge_rows edge [list [list $west_x [expr {$west_x + $group_width}]] [list $east_x $core_right]] \
+  [expr {$north_y + $group_height + $macro_halo}] $core_top]
 set kept_rows 0
 foreach row [[ord::get_db_block] getRows] {
   if {[string match channel_* [$row getName]]} {
@@ -175,7 +179,7 @@ foreach row [[ord::get_db_block] getRows] {
     incr kept_rows
   }
 }
-puts "rows: $kept_rows kept in the spine, $north_channel_rows in the north channel, $south_channel_rows in the south channel"
+puts "rows: $kept_rows kept in the spine, $north_channel_rows in the north channel, $south_channel_rows in the south channel, $edge_row_count under the north pins"
 tapcell -distance 25 -tapcell_master [cell_name TAPCELL $main_vt] -endcap_master [cell_name TAPCELL $main_vt] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -81,8 +81,9 @@ set repair_setup_options {-repair_tns 10 -max_iterations 1500}
 set hold_buffer_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # port registers
-# The stream ports' wires cross the north partitions without a repeater, so the registers next to
-# them stand at the spine's north edge below their pins (place_port_registers). fused_tready comes
+# The stream ports' wires cross the north partitions with no cell between their edge repeater and
+# the spine, so the registers next to them stand at the spine's north edge below their pins
+# (place_port_registers). fused_tready comes
 # down the north channel instead.
 set port_register_patterns {offset_* feature_* fused_tdata* fused_tlast fused_tuser* fused_tvalid}
 # A band 10 um deep with half a register's width free beside each left the repair buffers of the
@@ -104,6 +105,15 @@ set channel_ports {
   {south BUFx4f {ring_rst_n ring_in_* ring_out_* scan_*}}
 }
 set channel_step 45.0
+
+# edge repeaters
+# Each stream port over a north partition gets a repeater under its pin, in rows between the
+# partition and the die's edge (edge_repeater). Inputs drive the 190 um down to the spine from a
+# BUFx12f. The outputs' repair raised their BUFx6f to a BUFx12f on the fused stream (first trial
+# of r21), so outputs take a BUFx12f as well.
+set edge_ports {
+  {edge BUFx12f {offset_* feature_* fused_tdata* fused_tlast fused_tuser* fused_tvalid}}
+}
 
 # routing
 # Signals route from M2 to M7, over the partitions on M7 only, and M8 and M9 carry the supply mesh

@@ -21,6 +21,8 @@ proc open_block {block} {
   # ports with repeaters in a channel: {channel buffer_size port_patterns} each (channel_repeaters)
   set ::channel_ports {}
   set ::channel_step 45.0
+  # ports with one repeater under their pin: {rows buffer_size port_patterns} each (edge_repeater)
+  set ::edge_ports {}
   # cells kept out of every repair but the hold repair (repair_hold)
   set ::hold_buffer_cells {}
   # whether the final stage estimates the supply drop itself
@@ -981,6 +983,167 @@ proc channel_repeaters {port name master_name} {
   return [llength $insts]
 }
 
+# edge repeaters
+# The stream pins sit on M7 over the north partitions, 190 um from the spine, and with the first
+# cell of each port in the spine its wire was driven over the partition by the port's driving cell
+# alone (pin slew up to 711 ps at SS, run r19). Where a port's first cell stood to one side of its
+# pin the router moved the wire sideways over the partition on M6 and shorted it to the
+# partition's grid. Each such port therefore gets one fixed repeater in rows of its own between
+# the partition and the die's edge, under its pin, so that the wire over the partition runs
+# straight down its pin's track from a strong cell. The rows are channel rows of band 0, so the
+# channels' blockage and filling serve them too.
+
+# rows across each {x_low x_high} range from y_low to y_high (um), named channel_NAME_0_ROW
+proc edge_rows {name ranges y_low y_high} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set index 0
+  foreach range $ranges {
+    lassign $range x_low x_high
+    foreach row [$block getRows] {
+      if {[string match channel_* [$row getName]]} continue
+      lassign [$row getOrigin] row_x row_y
+      set site [$row getSite]
+      if {$row_y < round($y_low * $dbu) || $row_y + [$site getHeight] > round($y_high * $dbu)} continue
+      set width [$site getWidth]
+      set first [expr {int(ceil((round($x_low * $dbu) - $row_x) / double($width)))}]
+      set last [expr {int(floor((round($x_high * $dbu) - $row_x) / double($width)))}]
+      odb::dbRow_create $block channel_${name}_0_$index $site [expr {$row_x + $first * $width}] $row_y \
+        [$row getOrient] HORIZONTAL [expr {$last - $first}] $width
+      incr index
+    }
+    odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  }
+  if {$index == 0} {
+    fail "no edge rows $name"
+  }
+  return $index
+}
+
+# the free spot of the edge rows nearest to x (dbu) for a cell of the given master, with a site of
+# space either side
+proc edge_spot {name master x} {
+  global edge_taken
+  set width [$master getWidth]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    if {![string match channel_${name}_0_* [$row getName]]} continue
+    set key [$row getName]
+    if {![info exists edge_taken($key)]} {
+      set edge_taken($key) [lmap inst [channel_row_insts $row] {
+        list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+      }]
+    }
+    set bbox [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set wanted [expr {[$bbox xMin] + round(($x - $width / 2 - [$bbox xMin]) / double($site)) * $site}]
+    # the nearest free spot on either side of the wanted one
+    foreach step [list $site -$site] {
+      set spot $wanted
+      while {$spot >= [$bbox xMin] + $site && $spot + $width + $site <= [$bbox xMax]} {
+        set clear 1
+        foreach range $edge_taken($key) {
+          lassign $range low high
+          if {$spot < $high + $site && $spot + $width + $site > $low} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set cost [expr {abs($spot + $width / 2 - $x)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $spot]
+          }
+          break
+        }
+        set spot [expr {$spot + $step}]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no room left in the edge rows $name"
+  }
+  lassign $best cost row spot
+  lappend edge_taken([$row getName]) [list $spot [expr {$spot + $width}]]
+  return [list $spot [[$row getBBox] yMin] [$row getOrient]]
+}
+
+# one repeater under a port's pin; the port keeps its net, and the cells on it move behind the
+# repeater
+proc edge_repeater {port name master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    fail "no port $port for an edge repeater"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_net [$bterm getNet]
+  set cells [$port_net getITerms]
+  set base [string map {[ _ ] {}} $port]_edge
+  set inst [odb::dbInst_create $block $master $base]
+  lassign [edge_spot $name $master [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set net [odb::dbNet_create $block ${base}_net]
+  foreach iterm $cells {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+  } else {
+    [$inst findITerm Y] connect $port_net
+    [$inst findITerm A] connect $net
+  }
+  $port_net setDoNotTouch 1
+  return $inst
+}
+
+# Repair upsized output repeaters in place, over their neighbours in the filled rows (first trial
+# of r21). A repeater marked dont_touch stopped the placer's repair instead, which cannot buffer a
+# net before such a load (RSZ-3006, second trial). Each repair is therefore followed by this,
+# which gives every edge repeater back its planned size in the threshold flavour that repair left.
+proc restore_edge_repeaters {} {
+  global edge_ports
+  set block [ord::get_db_block]
+  set restored 0
+  foreach item $edge_ports {
+    lassign $item rows size patterns
+    foreach port [ports_matching $patterns] {
+      set inst [$block findInst [string map {[ _ ] {}} $port]_edge]
+      if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> base tag]} {
+        continue
+      }
+      if {$base ne $size} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${size}_ASAP7_75t_$tag] 0]
+        incr restored
+      }
+    }
+  }
+  puts "edge repeaters given back their size: $restored"
+  return $restored
+}
+
+# a port's net past its edge repeater, or its own net if it has none
+proc port_inner_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return $net
+  }
+  set base [string map {[ _ ] {}} [$bterm getName]]_edge
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $base} {
+      set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  return $net
+}
+
 # once the placer is done: the channels' blockages go, and fixed fillers take every free site of
 # the band rows, so that no later legalization moves a cell there
 proc close_channels {fillers} {
@@ -1645,7 +1808,7 @@ proc pull_port_cells {patterns} {
   set max_offset [expr {10 * $dbu}]
   set moved 0
   foreach bterm $bterms {
-    set net [$bterm getNet]
+    set net [port_inner_net $bterm]
     if {$net eq "NULL"} {
       continue
     }
@@ -1683,7 +1846,7 @@ proc place_port_buffers {patterns registers} {
   }
   set moved 0
   foreach name [ports_matching $patterns] {
-    set net [[$block findBTerm $name] getNet]
+    set net [port_inner_net [$block findBTerm $name]]
     if {$net eq "NULL"} {
       continue
     }

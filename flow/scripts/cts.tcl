@@ -15,6 +15,7 @@ report_clock_skew -digits 1 > [file join $build_dir reports 4_cts_skew.rpt]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}$repair_setup_options
 repair_hold 10 -verbose
 pull_port_cells $port_register_patterns
+restore_edge_repeaters
 detailed_placement
 check_legal 4_cts
 global_connect

@@ -45,6 +45,13 @@ foreach item $channel_ports {
   }
   puts "channel $channel: [llength [ports_matching $patterns]] ports of $patterns, [llength [channel_bands $channel]] repeaters each"
 }
+foreach item $edge_ports {
+  lassign $item rows size patterns
+  foreach port [ports_matching $patterns] {
+    edge_repeater $port $rows [cell_name $size $main_vt]
+  }
+  puts "edge rows $rows: [llength [ports_matching $patterns]] repeaters $size"
+}
 estimate_parasitics -placement
 # Repair builds a Steiner tree and updates delays for each buffer it adds, and every load it resizes
 # on a wide net makes the timer reduce that net's whole tree again. On the top, with 15,700 scan
@@ -70,6 +77,7 @@ if {$placement_fanout_limit > 0} {
   estimate_parasitics -placement
   repair_design
   pull_port_cells $port_register_patterns
+  restore_edge_repeaters
 } else {
   close_channels [list [cell_name FILLER $main_vt] [cell_name FILLERxp5 $main_vt]]
   free_port_register_room
@@ -102,6 +110,7 @@ foreach inst $port_registers {
   $inst setPlacementStatus PLACED
 }
 pull_port_cells $port_register_patterns
+restore_edge_repeaters
 detailed_placement
 optimize_mirroring
 check_legal 3_place

@@ -21,6 +21,7 @@ if {$route_repair} {
   repair_design
   global_route -start_incremental
   pull_port_cells $port_register_patterns
+  restore_edge_repeaters
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_design.rpt] \
     {*}$global_route_options
@@ -37,6 +38,7 @@ if {$route_repair} {
   }
   global_route -start_incremental
   pull_port_cells $port_register_patterns
+  restore_edge_repeaters
   detailed_placement
   global_route -end_incremental -congestion_report_file [file join $build_dir reports 5_congestion_repair_timing.rpt] \
     {*}$global_route_options
