@@ -243,8 +243,10 @@ placement of the top, and its fix changes the floorplan.
        put deep in the spine lost another 300 ps.
      - ``fused_tready`` enters in the north channel and reaches the spine
        through six repeaters. The registers next to the other stream ports
-       are placed first, at the spine's north edge below their pins.
-     - r17, r18, r19
+       are placed first, at the spine's north edge below their pins, and
+       each of those ports has a fixed repeater under its pin, in rows
+       between the partition and the die's edge.
+     - r17, r18, r19, r21
      - the fused outputs came within 16.6 ps at sign-off in r19 (r18:
        -146.4 ps), once their buffers were pulled below the pins and the
        global router saw M7 at full capacity; the offset inputs still miss

@@ -128,7 +128,13 @@ set route_ceiling_layer M8
 # tree's trunk nets up to 3.7 times as long as their placement estimate. The routing stage stops
 # after two extra iterations and goes on with that overflow, which the detailed router has to
 # clear.
-set global_route_options {-allow_congestion -congestion_iterations 2}
+# With a repeater under each stream pin the overflow of two extra iterations was 641, 612 of it in
+# two gcell columns over the north-east partition, one net too many in each (first trial of r21).
+# The router counts four M7 tracks a gcell there, which the pins use three in nine of, and it
+# assigned the extra nets to M3 over the partition, where the detailed router can only jog them on
+# M6 through the partition's grid (the short of r19, in one of the same columns). The stage now
+# takes up to 20 extra iterations to move them.
+set global_route_options {-allow_congestion -congestion_iterations 20}
 # Over the north-east partition the feature and fused pins stand one every three M7 tracks, and at
 # the default adjustment the global router counted three tracks a gcell there and sent their nets
 # down the east margin on M3 and M5. With M7 at its full capacity a trial on the clock tree of r18
