@@ -255,6 +255,20 @@ something. Times are from the machine of the run, on eight threads.
      - 639 (307 on M7)
      - not run
      - 82,528 cells after the global route's repair
+   * - r21
+     - dfa_top
+     - 092d27e, a80a069
+     - placement with a repeater under each north stream pin, clock tree,
+       global route with up to 20 extra iterations and repair; detailed
+       route started
+     - -8.7 placed, -8.2 after the clock tree, +3.4 on the global route
+       after setup repair, -20.4 after hold repair (SS)
+     - -10 placed, -310 after the clock tree, -51 on the global route
+     - +8.7 at FF after the clock tree; -43.8 at SS and -31.4 at FF on the
+       global route
+     - 0 (641 at two extra iterations, in a stopped trial)
+     - not run when recorded
+     - 83,531 cells after the global route's repair
 
 Records
 -------
@@ -279,3 +293,4 @@ Records
 * r18, the top with room beside its port registers, routed and judged in parts: r18-top-port-band-room.rst
 * r19, the top with its port cells pulled below their pins, routed, swapped and judged in parts: r19-top-port-cells-and-m7.rst
 * r20, the top with its port cells pulled across as well as up, to the global route: r20-top-port-cells-across.rst
+* r21, the top with a repeater under each north stream pin: r21-top-edge-repeaters.rst

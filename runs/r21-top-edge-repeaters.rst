@@ -1,0 +1,108 @@
+r21: the top with a repeater under each north stream pin
+========================================================
+
+The sixth pass of the top (commits 092d27e and the routing change below).
+Every stream port over a north partition, 696 of them (offset, feature and
+fused streams but ``fused_tready``), gets one fixed BUFx12f under its pin,
+in 26 rows on each side between the partitions' halo and the core's north
+edge (52 rows, ``edge_rows``). The rows are channel rows, held under a
+placement blockage until the placer is done and then filled. The wire over
+the partition now runs from that repeater to the spine, where it was driven
+by the specification's BUFx4 in r19 and r20. The stages ran on eight
+threads, the global route on 14.
+
+Two trials failed before the pass ran through:
+
+- In the first, the placer's last setup repair upsized 15 output repeaters
+  of the fused stream from BUFx6f to BUFx12f in place, over their
+  neighbours and the band's fillers (``DPL-0033``, 23 overlaps). The
+  outputs now take a BUFx12f as well.
+- In the second, the repeaters were marked dont_touch, and the placer's
+  timing-driven repair stopped on ``RSZ-3006 Failed to insert buffer before
+  loads for net offset_tready_edge_net``, since it cannot put a buffer in
+  front of a dont_touch load. The repeaters are now left to repair, and
+  ``restore_edge_repeaters`` gives each its planned size back after every
+  repair (no repeater needed it in this pass, the log reads 0 each time).
+
+::
+
+   edge rows edge: 696 repeaters BUFx12f
+   port cells pulled to the band: 514      (placement, after repair_design)
+   port cells pulled to the band: 185      (placement, before the last legalization)
+   port cells pulled to the band: 180      (clock tree)
+   edge repeaters given back their size: 0
+
+The global route on the clock tree's database at two extra iterations, as
+in r20, left 641 overflow, 612 of it in two gcell columns over the
+north-east partition (x = 156.2 um and 162.4 um, feature inputs 154 to
+194), each one net over the four M7 tracks that the router counts a gcell
+there, and the layer table put those extra segments on M3 (614). The
+first column is where r19's detailed route jogged ``feature_tdata[136]`` on
+M6 through the partition's grid. That run was stopped in its hold repair.
+With up to 20 extra iterations the router reached no overflow after five,
+at 5.3% more wire (1,155,985 um against 1,097,725 um), and the stage went
+on from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r20 setup at SS
+     - r21 setup at SS
+     - r21 hold at FF
+   * - placement
+     - -31.3 ps
+     - -8.7 ps (TNS -9.9 ps)
+     - -66.8 ps (before the tree)
+   * - clock tree
+     - -45.9 ps
+     - -8.2 ps (TNS -309.6 ps)
+     - +8.7 ps
+   * - global route, before repair
+     - -106.6 ps
+     - -144.1 ps
+     - -53.1 ps
+   * - global route, after setup repair
+     - -79.7 ps
+     - +3.4 ps
+     - not timed
+   * - global route, after hold repair (stage result)
+     - -79.7 ps (hold -2.2 ps)
+     - -20.4 ps (TNS -50.5 ps)
+     - -31.4 ps (TNS -390.4 ps; -43.8 ps at SS)
+   * - global route overflow
+     - 639 (307 on M7)
+     - 0
+     -
+
+The stage's one pass of hold repair found 2,361 endpoints and took about an
+hour. Its worst slack stood at -43.4 ps on
+``u_core.u_offset_ingress.spare[119]`` from its 220th iteration to its
+last, 2,360th, while TNS went from -5.0 ns to -0.26 ns. That register is a port register of
+``offset_tdata[119]``, clocked 96 ps after the register that the input
+delay refers to (465.2 ps against 369.1 ps at FF), behind the offset
+ingress's spare gate. Setup went from +3.4 ps to -20.4 ps at SS over the
+hold repair and the incremental route after it; which of the two cost it
+was not looked into. The final stage's clock levelling of the port
+registers and its threshold swaps are meant for both.
+
+The worst path before the repair was ``offset_tdata[97]``, whose repeater
+drove 49.6 fF into a long-wire buffer 305.5 ps away. The setup repair
+mended it with buffers and size changes. The worst path left at placement
+and on the clock tree is the fused output ``fused_tdata[96]`` (-8.7 ps at
+placement).
+
+The clock tree's hold repair found 9,326 endpoints and met hold at both
+corners, with a closing message of 1,987 inserted buffers. The buffer
+column of its iteration table falls back to a few buffers several times
+in a run (in r20 from 1,315 to 2 at iteration 9,290, with TNS kept at
+-22 ps), so the closing count is not the repair's total. The 33 buffers
+that r20 reported are such a count. The total was not counted from the
+database.
+
+.. image:: dfa_top_placed_r21.png
+   :width: 300
+   :alt: dfa_top of r21 placed, the repeater rows along the north edge above both north partitions
+
+The detailed route started from this global route at 06:09 and had not
+ended when this record was written.
