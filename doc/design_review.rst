@@ -252,4 +252,7 @@ placement of the top, and its fix changes the floorplan.
        global router saw M7 at full capacity; the offset inputs still miss
        by 145.8 ps, because their first buffers stood in the west margin,
        and every input's first buffer sees up to 711.5 ps of slew from the
-       wire over the partition, see run r19
+       wire over the partition, see run r19; with a repeater under each
+       stream pin (r21) the top placed at -8.7 ps and its global route
+       reached +3.4 ps after its setup repair with no overflow, and its
+       detailed route and sign-off are still to come
