@@ -104,5 +104,15 @@ database.
    :width: 300
    :alt: dfa_top of r21 placed, the repeater rows along the north edge above both north partitions
 
-The detailed route started from this global route at 06:09 and had not
-ended when this record was written.
+The detailed route from this global route ended with no violation after
+its 15th iteration, in 1 hour 49 minutes on 14 threads (r19: 6 shorts left
+after 20 iterations, 2 hours 2 minutes). Violations by iteration:
+
+::
+
+   39532 7749 6416 467 64 9 8 8 1 1 1 1 1 1 1 0
+
+   Total wire length = 960074 um.
+   Total number of vias = 1037933.
+
+M7 carries 128,536 um and M6 109,837 um of it.
