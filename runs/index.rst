@@ -260,12 +260,13 @@ something. Times are from the machine of the run, on eight threads.
      - 092d27e, a80a069
      - placement with a repeater under each north stream pin, clock tree,
        global route with up to 20 extra iterations and repair, detailed
-       route
+       route, final stage with threshold swaps, GDS
      - -8.7 placed, -8.2 after the clock tree, +3.4 on the global route
-       after setup repair, -20.4 after hold repair (SS)
+       after setup repair, -20.4 after hold repair, -82.3 final (flow;
+       -101.7 in func) at SS
      - -10 placed, -310 after the clock tree, -51 on the global route
      - +8.7 at FF after the clock tree; -43.8 at SS and -31.4 at FF on the
-       global route
+       global route; -28.1 at SS and -25.2 at FF final (flow)
      - 0 (641 at two extra iterations, in a stopped trial)
      - router 0 after 15 iterations (1 h 49 min on 14 threads)
      - 83,531 cells after the global route's repair

@@ -116,3 +116,33 @@ after 20 iterations, 2 hours 2 minutes). Violations by iteration:
    Total number of vias = 1037933.
 
 M7 carries 128,536 um and M6 109,837 um of it.
+
+The final stage's threshold swaps on the routed database (632 swaps,
+port clocks levelled in two rounds) left the flow's figures below, on the
+flow constraints (func constraints in brackets):
+
+::
+
+   port clocks round 1: mean 781.6 ps, 15 of 2280 registers over 35.0 ps, 4 swaps
+   vt swap max round 1: 259 endpoints under 5.0 ps, worst -104.4 ps, 440 swaps, 0 taken back
+   vt swap max round 4: 112 endpoints under 5.0 ps, worst -82.3 ps, 1 swaps, 0 taken back
+   vt swap min round 2: 107 endpoints under 5.0 ps, worst -25.2 ps, 16 swaps, 2 taken back
+   slow setup worst slack -82.3 ps, total negative slack -3578.0 ps
+   slow hold worst slack -28.1 ps, total negative slack -94.5 ps
+   fast hold worst slack -25.2 ps, total negative slack -282.7 ps
+   6_final functional setup at slow: worst slack -101.7 ps, total negative slack -4994.7 ps
+
+The routed wires read some 80 ps worse than the global route's estimate.
+The worst paths are the stream wires over the partitions themselves: the
+repeater of ``offset_tdata[47]`` drives 45.3 fF, and the long-wire buffer
+at the spine's edge is reached 279.2 ps later, on a path that misses by
+81.1 ps; the fused output ``fused_tdata[92]`` spends 288.6 ps from the
+last spine buffer through its wire to the repeater (-82.3 ps). A strong
+driver does not shorten that delay, which comes from the resistance of
+190 um of minimum-width M7, and no cell can stand over a partition. A
+wider rule for these nets on M7, which their three-track pin pitch
+leaves room for, is the next step; it was not tried here.
+
+.. image:: dfa_top_layout_r21.png
+   :width: 300
+   :alt: dfa_top of r21 routed
