@@ -140,8 +140,8 @@ at the spine's edge is reached 279.2 ps later, on a path that misses by
 last spine buffer through its wire to the repeater (-82.3 ps). A strong
 driver does not shorten that delay, which comes from the resistance of
 190 um of minimum-width M7, and no cell can stand over a partition. A
-wider rule for these nets on M7, which their three-track pin pitch
-leaves room for, is the next step; it was not tried here.
+wider rule for these nets on M7 is the next thing to try; whether it fits
+their three-track pin pitch was not checked.
 
 .. image:: dfa_top_layout_r21.png
    :width: 300
