@@ -201,3 +201,17 @@ The three LVS, routing and IR items fail only on their pending rows, which
 sign-off asks to remove, and these rows were removed. The clocks item of
 the timing run had not reported when this was written, and the clock-pin
 slew at TT is still open from r19.
+
+Own checks on r21: check-slvt passes (2.65% of 83,531 cells), and
+check-ir-maps passes on the sign-off IR results above (VDD 1.590% at
+(5.78, 312.39) um, VSS 1.518% at (6.08, 232.74) um, both at cells in the
+west margin). Flat timing, scan shift, the clock tree check and the SRAM
+pin DRC were not run on r21.
+
+.. image:: dfa_top_ir_VDD_r21.png
+   :width: 300
+   :alt: VDD drop map of dfa_top r21
+
+.. image:: dfa_top_ir_VSS_r21.png
+   :width: 300
+   :alt: VSS drop map of dfa_top r21
