@@ -205,8 +205,16 @@ slew at TT is still open from r19.
 Own checks on r21: check-slvt passes (2.65% of 83,531 cells), and
 check-ir-maps passes on the sign-off IR results above (VDD 1.590% at
 (5.78, 312.39) um, VSS 1.518% at (6.08, 232.74) um, both at cells in the
-west margin). Flat timing, scan shift, the clock tree check and the SRAM
-pin DRC were not run on r21.
+west margin). check-scan-shift passes (7 chains, 15,946 cycles).
+check-flat-timing fails: func setup -139.3 ps at SS and +15.4 ps at FF,
+hold +14.4 ps at SS and -22.1 ps at FF, shift setup +658.8 ps and hold
++18.6 ps at SS (the shift session at FF had not reported when this was
+written), and every session also fails on 10 drivers without parasitics.
+Those are the edge repeaters of ``offset_tuser`` and ``feature_tuser``
+bits 3 to 7, inputs that drive no load in the netlist, so their repeaters
+drive nets with no wire. ``edge_repeater`` should leave such ports alone;
+that was found after the run and is not mended. The clock tree check and
+the SRAM pin DRC were not run on r21.
 
 .. image:: dfa_top_ir_VDD_r21.png
    :width: 300
