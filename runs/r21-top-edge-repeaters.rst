@@ -198,9 +198,11 @@ antenna and LVS). DRC was not run on r21.
      - 239.6 mW
 
 The three LVS, routing and IR items fail only on their pending rows, which
-sign-off asks to remove, and these rows were removed. The clocks item of
-the timing run had not reported when this was written, and the clock-pin
-slew at TT is still open from r19.
+sign-off asks to remove, and these rows were removed. The timing run's
+clocks item passes the port register skew and fails the clock-pin slew at
+TT in both modes, 58 of 16,114 pins over 60 ps, worst 137.8 ps at
+``u_core.gen_group[2].u_tile_dispatch.rest[167]`` (r19: 57 pins,
+144.5 ps).
 
 Own checks on r21: check-slvt passes (2.65% of 83,531 cells), and
 check-ir-maps passes on the sign-off IR results above (VDD 1.590% at
