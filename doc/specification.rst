@@ -1087,7 +1087,12 @@ through its six repeaters at about 190 ps at SS.
 The stream wires cross the north partitions on M7. Each stream port over a
 partition has a fixed ``BUFx12f`` repeater under its pin, in 26 rows between the partition's halo and the
 core's north edge that only these repeaters use, so that each wire runs
-straight down its pin's track from a strong cell. Driven by the specified
+straight down its pin's track from a strong cell. Inputs that no cell reads
+(bits 3 to 7 of ``offset_tuser`` and ``feature_tuser``) get none. The global
+router has no capacity on M3 and M5 in the margins beside the north
+partitions and in the channel between them, because 218 stream wires went
+down those columns on M3 and M5 instead of M7 (run r21), where about 180 um
+of M3 reads some 6,200 ohm against 2,700 ohm on M7. Driven by the specified
 ``BUFx4`` alone, these wires gave the ports' first cells up to 711.5 ps of
 slew at SS, and a wire whose first cell stood to one side of its pin was
 moved sideways over a partition on M6, where it shorted to the partition's
@@ -1117,7 +1122,9 @@ ungated ones, each gate's and each partition's, is then brought to the
 latest group by a chain of buffers in front of its subtree, its gate or its
 pin's buffer, sized by the measured delay of one buffer. The SRAMs' clock
 pins are hung on the nearest leaf of the register tree, each through a
-buffer of its own.
+buffer of its own. A leaf net whose registers spread over more than 50 um
+(half the perimeter of their box) gets one buffer for each group of them
+within 50 um, found by the same halving.
 Clock nets route without the tree builder's wide rules.
 
 Power grid and IR drop

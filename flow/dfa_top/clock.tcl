@@ -59,6 +59,12 @@ foreach master {fakeram7_64x256 fakeram_256x64} {
   buffer_macro_clocks $master clk [cell_name BUFx8 $main_vt] 1.5
 }
 
+# wide leaves
+# The tree of the tile dispatcher's rest and port gates, whose registers spread over 180 um, left
+# leaf nets of up to 184 um with 137.8 ps of slew at TT against 60 ps and a hold miss of 22.1 ps at
+# FF behind them (r21). Their registers get one buffer for each group within 50 um.
+split_wide_leaves 50.0 [cell_name BUFx4 $main_vt]
+
 # a last round once every buffer stands where it will stay
 detailed_placement
 balance_clock_groups $clock_port $group_pins $group_insertion [cell_name BUFx4 $main_vt] 15.0 2 $clock_target

@@ -140,6 +140,13 @@ set global_route_options {-allow_congestion -congestion_iterations 20}
 # down the east margin on M3 and M5. With M7 at its full capacity a trial on the clock tree of r18
 # left 644 overflow instead of 4,050, two of it on M7.
 set route_layer_adjustments {M7 0.0}
+# Even so, 218 of the stream nets of r21 crossed beside the north partitions on M3 and M5 (160 and
+# 58), in the west and east margins and the north channel, where the router finds more free tracks
+# than on M7 over the partition. About 180 um of M3 there read some 6,200 ohm at sign-off against
+# 2,700 on M7, and offset_tdata[47]'s wire took 279 ps (-102.1 ps setup at SS). The global router
+# gets no capacity on those layers in the columns beside the north partitions (margin_regions),
+# which carry no other long vertical wire.
+set margin_route_adjustment 1.0
 # The tree builder gives the roots of its 251 gate trees and of the register tree wide rules. Where
 # the clock routing overflows, the global router drops one net's rule and starts its iterations
 # again, one net at a time: 15 of the 510 nets in ten minutes (run r16). The rules are taken off

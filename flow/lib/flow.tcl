@@ -10,6 +10,8 @@ proc open_block {block} {
   set ::route_ceiling_layer {}
   # global-route adjustments of single layers, over the default of 0.25: {layer value ...}
   set ::route_layer_adjustments {}
+  # global-route adjustment of the vertical layers beside the north partitions (margin_regions)
+  set ::margin_route_adjustment 0.0
   # options of the routing stage's first global route, and whether the stage repairs on its wires
   set ::global_route_options {}
   set ::route_repair 1
@@ -650,6 +652,68 @@ proc buffer_macro_clocks {master pin buffer distance} {
   return $names
 }
 
+# A leaf net of the tree whose registers spread over more than max_span_um gets one buffer for
+# each compact group of them, so that every register of the net is one buffer later. Returns the
+# buffers' names.
+proc split_wide_leaves {max_span_um buffer} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      # buffers further down the tree make the net a trunk, while the tree's dummy loads drive nothing
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+            set leaf 0
+          }
+        }
+        if {!$leaf} {
+          break
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set parts [split_sinks $sinks 1 $max_span_um]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set net_name [$net getName]
+    puts "$net_name: [llength $sinks] loads in [llength $parts] groups"
+    foreach part $parts {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]) / $dbu}]
+      set pins [lmap sink $part {
+        set iterm [lindex $sink 0]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      set name clock_split_[llength $names]
+      insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      lappend names $name
+    }
+  }
+  puts "wide clock leaves split: [llength $names] buffers"
+  return $names
+}
+
 # Routing layers: signals from M2 and clocks from M4, both up to the block's top routing layer.
 # The global router counts a hardened partition's obstruction as covering also the top routing
 # layer when that layer is the last one it may use, so on the top M7 would have no capacity over
@@ -669,6 +733,83 @@ proc route_layers {} {
   foreach {layer value} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $value
   }
+  # The router leaves a region's first and last gcell columns at full capacity when the
+  # adjustment is 1.0, so the channel's region reaches two gcells into the partitions on both
+  # sides, where their obstructions leave nothing to reduce. A margin's outer column is always the
+  # first or last, so margins get obstructions instead (block_margins).
+  if {$::margin_route_adjustment > 0} {
+    foreach region [margin_regions] {
+      lassign $region left low right high edge
+      if {$edge} {
+        continue
+      }
+      foreach layer {M3 M5} {
+        set_global_routing_region_adjustment [list [expr {$left - 1.2}] $low [expr {$right + 1.2}] $high] \
+          -layer $layer -adjustment $::margin_route_adjustment
+      }
+    }
+  }
+}
+
+# routing obstructions on M3 and M5 over the margins between the north partitions and the die's
+# sides, reaching over the partitions' unobstructed edges
+proc block_margins {} {
+  if {$::margin_route_adjustment <= 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach region [margin_regions] {
+    lassign $region left low right high edge
+    if {!$edge} {
+      continue
+    }
+    if {$left * $scale <= [$die xMin]} {
+      set right [expr {$right + 0.6}]
+    } else {
+      set left [expr {$left - 0.6}]
+    }
+    foreach layer {M3 M5} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($left * $scale)}] [expr {round($low * $scale)}] \
+        [expr {round($right * $scale)}] [expr {round($high * $scale)}]
+    }
+    puts [format "margin obstructed on M3 and M5: %.3f %.3f %.3f %.3f" $left $low $right $high]
+  }
+}
+
+# the columns beside and between the partitions north of the die's centre, over their height:
+# {left low right high at_die_side} each, in um
+proc margin_regions {} {
+  global groups
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $groups {
+    set box [[$block findInst $name] getBBox]
+    if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  if {$boxes eq ""} {
+    return {}
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set left [$die xMin]
+  set regions {}
+  foreach box [concat $boxes [list [list [$die xMax] [$die xMax]]]] {
+    if {[lindex $box 0] > $left} {
+      set side [expr {$left == [$die xMin] || [lindex $box 0] == [$die xMax]}]
+      lappend regions [concat [lmap value [list $left $low [lindex $box 0] $high] {expr {$value / $scale}}] $side]
+    }
+    set left [lindex $box 1]
+  }
+  puts "margin regions: $regions"
+  return $regions
 }
 
 # the detailed router takes its layers from the same command: with a ceiling layer, signals and
@@ -1081,6 +1222,10 @@ proc edge_repeater {port name master_name} {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set port_net [$bterm getNet]
   set cells [$port_net getITerms]
+  if {$cells eq ""} {
+    puts "no edge repeater for $port, whose net has no cell"
+    return ""
+  }
   set base [string map {[ _ ] {}} $port]_edge
   set inst [odb::dbInst_create $block $master $base]
   lassign [edge_spot $name $master [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] x y orient

@@ -47,10 +47,13 @@ foreach item $channel_ports {
 }
 foreach item $edge_ports {
   lassign $item rows size patterns
+  set repeaters 0
   foreach port [ports_matching $patterns] {
-    edge_repeater $port $rows [cell_name $size $main_vt]
+    if {[edge_repeater $port $rows [cell_name $size $main_vt]] ne ""} {
+      incr repeaters
+    }
   }
-  puts "edge rows $rows: [llength [ports_matching $patterns]] repeaters $size"
+  puts "edge rows $rows: $repeaters repeaters $size"
 }
 estimate_parasitics -placement
 # Repair builds a Steiner tree and updates delays for each buffer it adds, and every load it resizes

@@ -6,6 +6,7 @@ set route_session 1
 # layers
 # The clock routes from M4 up, and no signal goes above the block's top routing layer.
 route_layers
+block_margins
 if {!$clock_rules} {
   clear_clock_rules
 }
