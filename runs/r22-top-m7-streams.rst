@@ -1,0 +1,154 @@
+r22: the top with its stream wires held to M7 and its wide clock leaves split
+=============================================================================
+
+The seventh pass of the top (commit 932056f), from placement. The stages
+ran on eight threads, the global and detailed routes on 14.
+
+Cause
+-----
+
+The r21 record put the setup misses of the stream ports on the resistance
+of M7 over the partitions. Reading the routed wires of r21 (the sign-off
+DEF and its SS parasitics) showed otherwise: 218 of the stream nets did
+not cross on M7 but went down the columns beside the north partitions, 160
+on M3 and 58 on M5, in the west margin (x 0 to 5.04 um), the north channel
+(x 105.4 to 117.4 um) and the east margin (x 217.8 to 222.8 um). The router
+finds more free tracks there than on M7 over a partition, and both ways
+are equally long for a pin near a partition's edge.
+
+::
+
+   offset_tdata_47_edge_net (r21, SS parasitics)
+     *RES 6 *27771:16 *27771:18 5617.02       (M3 at x = 4.8 um, y 313.4 to 492.9 um)
+     total 0.0430 pF, of which 0.0345 pF to offset_tdata_42 and _33 beside it
+
+.. list-table::
+   :header-rows: 1
+
+   * - long layer of a stream net (r21)
+     - nets
+     - median resistance
+     - median capacitance
+   * - M7
+     - 468
+     - 2,707 ohm
+     - 33.7 fF
+   * - M5
+     - 58
+     - 4,026 ohm
+     - 47.4 fF
+   * - M3
+     - 160
+     - 6,259 ohm
+     - 40.5 fF
+
+The worst input of r21, ``offset_tdata[47]``, is one of them: 180 um of
+M3 at the west margin, 279 ps from its edge repeater to the spine. The
+slew and hold misses at the tile dispatcher (137.8 ps of clock slew at TT,
+-22.1 ps hold at FF) come from leaf nets of its rest and port gates that
+span up to 184 um (``clknet_2_2_0_u_core.gen_group[2].u_tile_dispatch.rest_clk``:
+42.7 ps of wire to ``rest[137]``, 129 ps of slew there at FF).
+
+Fix
+---
+
+- The global router gets no capacity on M3 and M5 in the north channel,
+  by a region adjustment of 1.0 that reaches two gcells into the
+  partitions on both sides. The router leaves a region's first and last
+  gcell columns and rows unreduced at an adjustment of 1.0 (its region
+  code takes a boundary tile's reduction times one minus the adjustment),
+  which in the first trial left 120 nets on those layers, in exactly those
+  columns. A margin's outer column is always a first or last one, so the
+  west and east margins get routing obstructions on M3 and M5 instead,
+  reaching 0.6 um over the partitions' unobstructed edge (the partition's
+  abstract leaves 0.133 um and 0.511 um at its sides).
+- ``split_wide_leaves`` gives the registers of a clock leaf net that spread
+  over more than 50 um one BUFx4 per group within 50 um, before the clock
+  stage's last legalization and levelling.
+- ``edge_repeater`` skips a port whose net has no cell, so bits 3 to 7 of
+  ``offset_tuser`` and ``feature_tuser`` get no repeater (r21 built ten that
+  drove nets with no load and no wire).
+
+Trials on the clock tree of r21 (global route alone, no repair, 8 and 6
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stream nets on M3/M5 beside the partitions
+     - setup at SS
+     - hold at SS / FF
+     - wire
+   * - r21 as routed
+     - 218 (detailed route)
+     - -144.1 ps
+     - -70.2 ps / -53.1 ps
+     - 1,155,985 um
+   * - region adjustment 1.0 on all three columns
+     - about 120, all in the regions' first and last columns
+     - -145.1 ps
+     - -72.2 ps / -58.1 ps
+     - 1,158,087 um
+   * - channel region two gcells wider, margins obstructed
+     - 0
+     - -51.4 ps
+     - -56.3 ps / -52.8 ps
+     - 1,118,533 um
+
+With the stream wires on M7 the worst setup paths before repair are the
+pixel converter's (``product_sum[26]``, -51.4 ps), no longer a port.
+
+Stages
+------
+
+The placement was started before the margin obstructions were written
+(their code acts only in the routing stage) and before ``place.tcl``
+counted the repeaters it built, so its log still reads ``edge rows edge:
+696 repeaters`` while it lists the ten ports it skipped. The placement's
+hash was brought up to date by hand afterwards. A make of hash targets out
+of order rebuilt the top's floorplan from unchanged inputs before the
+clock stage, and the partition's floorplan, placement and clock tree in
+the build folder (its routed database, views and GDS were not rebuilt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r21 setup at SS
+     - r22 setup at SS
+     - r22 hold at SS / FF
+   * - placement
+     - -8.7 ps
+     - +1.2 ps
+     - +18.8 ps / -65.6 ps (before the tree)
+   * - clock tree
+     - -8.2 ps (hold met)
+     - -20.3 ps (TNS -565.7 ps), worst ``offset_tdata[74]``
+     - -7.8 ps / -6.8 ps, one endpoint each
+   * - global route, before repair
+     - -144.1 ps
+     - -55.6 ps
+     - -12.6 ps / -56.0 ps (TNS -2.5 ns at FF; r21 -47.1 ns)
+   * - global route, after setup repair
+     - +3.4 ps
+     - -19.2 ps (``fused_egress.port_inverted[26]``)
+     - not timed
+   * - global route, stage result
+     - -20.4 ps (hold -43.8 ps / -31.4 ps)
+     - -18.2 ps (TNS -120.7 ps)
+     - -7.2 ps / -7.0 ps
+   * - global route overflow and wire
+     - 0, 1,155,985 um
+     - 0, 1,106,352 um
+     -
+
+The clock stage split 13 leaf nets, of the tile dispatchers' rest and port
+gates and two of the pixel converters' logit gates, with 38 buffers. Its
+hold repair met the hold of 9,675 endpoints but one. The global route's
+hold repair found 978 endpoints (r21: 2,361) and took about 35 minutes
+(r21: an hour), ending at -7.2 ps on ``u_core.u_offset_ingress.spare[193]``.
+At the clock tree the worst input, ``offset_tdata[74]``, is captured by a
+head register clocked 107 ps before the register that the input delay
+refers to (680.8 ps against 787.9 ps at SS), which the final stage's
+levelling of the port clocks addresses.
