@@ -779,6 +779,21 @@ proc block_margins {} {
   }
 }
 
+# The margins' obstructions steer the routers only, and the detailed router of r22 reported its
+# last five violations as shorts of stream nets with them at the edge rows' foot, where the wires
+# are legal. The final stage takes them off.
+proc unblock_margins {} {
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set layer [[[$obstruction getBBox] getTechLayer] getName]
+    if {$layer in {M3 M5}} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "margin obstructions removed: $removed"
+}
+
 # the columns beside and between the partitions north of the die's centre, over their height:
 # {left low right high at_die_side} each, in um
 proc margin_regions {} {

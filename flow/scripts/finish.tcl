@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 open_block $::env(BLOCK)
 load_stage 5_route 1
+unblock_margins
 
 source [file join $block_dir eco.tcl]
 
