@@ -152,3 +152,23 @@ At the clock tree the worst input, ``offset_tdata[74]``, is captured by a
 head register clocked 107 ps before the register that the input delay
 refers to (680.8 ps against 787.9 ps at SS), which the final stage's
 levelling of the port clocks addresses.
+
+Detailed route
+--------------
+
+The detailed route ran to its 20th iteration (18 passes logged) in 1 hour
+44 minutes on 14 threads and kept five violations, all shorts of offset stream nets
+(``offset_tdata_29``, ``_48``, ``_61``, ``_69``) with the margin
+obstructions on M3 and M5 at x 0.1 to 2.9 um, y 491.0 to 493.0 um, where
+the wires from the edge repeaters of the west end come down to the
+partition's top edge. The obstructions are routing guidance and not drawn,
+so the final stage takes them off (commit 0af2294). The obstruction's top
+edge meets the edge rows, and a next pass can stop it a few microns lower.
+
+::
+
+   violations by pass: 35497 6102 4987 267 16 8 6 6 5 5 5 5 5 5 6 6 5 5
+   5 routing violations remain, within the block's allowance of 10000; sign-off's DRC judges them
+   Total wire length = 932038 um.          (r21: 960,074 um)
+   Total number of vias = 989923.          (r21: 1,037,933)
+   M7 161,672 um (r21: 128,536 um), M5 108,650 um, M3 227,944 um
