@@ -172,3 +172,51 @@ edge meets the edge rows, and a next pass can stop it a few microns lower.
    Total wire length = 932038 um.          (r21: 960,074 um)
    Total number of vias = 989923.          (r21: 1,037,933)
    M7 161,672 um (r21: 128,536 um), M5 108,650 um, M3 227,944 um
+
+Final stage
+-----------
+
+The threshold swaps (180 in all) left the flow's figures below, on the
+flow constraints (func constraints in brackets):
+
+::
+
+   margin obstructions removed: 4
+   port clocks round 1: mean 817.3 ps, 0 of 2280 registers over 35.0 ps, 0 swaps
+   vt swap max round 1: 108 endpoints under 5.0 ps, worst -54.8 ps, 121 swaps, 0 taken back
+   vt swap max round 3: 29 endpoints under 5.0 ps, worst -14.9 ps, 1 swaps, 0 taken back
+   vt swap min round 2: 101 endpoints under 5.0 ps, worst -16.6 ps, 5 swaps, 0 taken back
+   slow setup worst slack -14.9 ps, total negative slack -103.8 ps
+   slow hold worst slack -16.8 ps, total negative slack -35.8 ps
+   fast hold worst slack -16.6 ps, total negative slack -59.5 ps
+   6_final functional setup at slow: worst slack -19.0 ps, total negative slack -192.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage (flow)
+     - r21
+     - r22
+   * - setup at SS, flow constraints
+     - -82.3 ps (TNS -3.58 ns)
+     - -14.9 ps (TNS -0.10 ns)
+   * - setup at SS, func
+     - -101.7 ps
+     - -19.0 ps
+   * - hold at SS / FF
+     - -28.1 ps / -25.2 ps
+     - -16.8 ps / -16.6 ps
+   * - cells
+     - 83,531
+     - 82,621
+
+The worst func path is now ``offset_tdata[63]``: its repeater drives
+52.7 fF of M7 to the spine (179.9 ps to the long-wire buffer), with every
+cell on the path already SLVT, and its head register is clocked 113 ps
+before the register the input delay refers to (713.2 ps against 826.3 ps
+at SS, with the 5% clock derates and no common-path credit between two
+registers). That gap, not the wire, is now most of the input paths' miss.
+
+.. image:: dfa_top_layout_r22.png
+   :width: 300
+   :alt: dfa_top of r22 routed
