@@ -270,6 +270,23 @@ something. Times are from the machine of the run, on eight threads.
      - 0 (641 at two extra iterations, in a stopped trial)
      - router 0 after 15 iterations (1 h 49 min on 14 threads)
      - 83,531 cells after the global route's repair
+   * - r22
+     - dfa_top
+     - 932056f, 0af2294
+     - placement, clock tree with wide leaves split, global route with
+       M3 and M5 closed beside the north partitions and repair, detailed
+       route, final stage with threshold swaps, GDS, sign-off in parts
+     - +1.2 placed, -20.3 after the clock tree, -55.6 on the global route
+       before repair, -18.2 after it, -14.9 final (flow; -19.0 in func) at
+       SS; sign-off -18.2 at SS
+     - -566 after the clock tree, -121 on the global route, -104 final
+     - -7.8 at SS and -6.8 at FF after the clock tree; -7.2 and -7.0 on
+       the global route; -16.8 and -16.6 final (flow); sign-off -15.9 at
+       SS, -11.1 at TT, -8.0 at FF
+     - 0
+     - router 5 (shorts with its own margin obstructions, taken off in
+       the final stage); sign-off DRC not yet read on r22
+     - 82,621 cells, 13,357 um2 of cells
 
 Records
 -------
@@ -295,3 +312,4 @@ Records
 * r19, the top with its port cells pulled below their pins, routed, swapped and judged in parts: r19-top-port-cells-and-m7.rst
 * r20, the top with its port cells pulled across as well as up, to the global route: r20-top-port-cells-across.rst
 * r21, the top with a repeater under each north stream pin: r21-top-edge-repeaters.rst
+* r22, the top with its stream wires held to M7 and its wide clock leaves split: r22-top-m7-streams.rst

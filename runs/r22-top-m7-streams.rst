@@ -150,8 +150,9 @@ hold repair found 978 endpoints (r21: 2,361) and took about 35 minutes
 (r21: an hour), ending at -7.2 ps on ``u_core.u_offset_ingress.spare[193]``.
 At the clock tree the worst input, ``offset_tdata[74]``, is captured by a
 head register clocked 107 ps before the register that the input delay
-refers to (680.8 ps against 787.9 ps at SS), which the final stage's
-levelling of the port clocks addresses.
+refers to (680.8 ps against 787.9 ps at SS). The final stage's levelling
+of the port clocks found every port register within 35 ps of their mean
+(late arrivals, derate included), so it left them.
 
 Detailed route
 --------------
@@ -220,3 +221,80 @@ registers). That gap, not the wire, is now most of the input paths' miss.
 .. image:: dfa_top_layout_r22.png
    :width: 300
    :alt: dfa_top of r22 routed
+
+Sign-off
+--------
+
+Sign-off 1.6d ran in parts on the final database, each with its own
+output folder (timing; power and IR; placement, macros, grid, routing,
+antenna and LVS; DRC alone).
+
+::
+
+   OPEN  slack        35 of 42 items passed, 568 s
+           fail setup/func/SS: -0.018219 ns (at least 0), offset_tdata[63] to u_core.u_offset_ingress.head[63]$_DFF_P_/D; 25 of 34359 endpoints miss, by 0.173 ns in all
+           fail hold/func/SS: -0.015865 ns (at least 0), offset_tdata[193] to u_core.u_offset_ingress.spare[193]$_DFF_P_/D; 5 of 34358 endpoints miss, by 0.0295 ns in all
+           fail hold/func/TT: -0.011145 ns (at least 0), offset_tdata[193] to u_core.u_offset_ingress.spare[193]$_DFF_P_/D; 1 of 34358 endpoints miss, by 0.01115 ns in all
+           fail hold/func/FF: -0.007979 ns (at least 0), offset_tdata[193] to u_core.u_offset_ingress.spare[193]$_DFF_P_/D; 11 of 34358 endpoints miss, by 0.03171 ns in all
+   OPEN  electrical   7 of 13 items passed, 566 s
+           fail slew/func/SS: 115 pins over; worst fused_tdata_59_edge/A 0.4352 ns (at most 0.32), fused_tdata_82_edge/A 0.4154 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 918 s
+   drop/VDD: 1.3167 % (at most 1.7), 9.22 mV at place16694 (6.237, 270.81)
+   drop/VSS: 1.458 % (at most 1.7), 10.2 mV at place16826 (5.967, 217.08)
+   PASS  routing      6 of 6 items passed, 1224 s
+   PASS  lvs          7 of 7 items passed, 837 s
+
+The shift mode's hold misses are the same endpoints. Placement, grid,
+macros, power (238.4 mW at TT on the workload) and corners pass as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r21
+     - r22
+   * - setup at SS, func
+     - -102.1 ps (171 endpoints, TNS -4.26 ns)
+     - -18.2 ps (25 endpoints, TNS -0.173 ns)
+   * - setup at TT / FF
+     - -27.8 ps / met
+     - met / met
+   * - output setup at SS
+     - -61.2 ps (30 of 689)
+     - met
+   * - hold at SS / TT / FF
+     - -9.9 ps (2) / -1.5 ps / -22.1 ps (5)
+     - -15.9 ps (5) / -11.1 ps (1) / -8.0 ps (11)
+   * - pins over the slew limit at SS
+     - 284, worst 662.8 ps
+     - 115, worst 435.2 ps
+   * - IR drop VDD / VSS
+     - 1.59% / 1.52%
+     - 1.32% / 1.46%
+   * - routing and LVS
+     - pass
+     - pass
+   * - power
+     - 239.6 mW
+     - 238.4 mW
+
+The worst input's head register is clocked at 713.2 ps against the
+825.5 ps of ``u_core.u_feature_ingress.spare[104]``, the register that
+sign-off refers the input delays to, and the worst hold, on the spare
+register of ``offset_tdata[193]``, is the other side of the same spread:
+the port registers stand some 800 ps down the tree, and the 5% derates on
+the clock with no common-path credit between two registers open a gap of
+about 80 ps on each port path, which the data paths then have to cover.
+Lower insertion at the port registers, or clocks placed by the port
+registers' own needs within the 46.9 ps that the port skew rule allows,
+is the next step; neither was tried.
+
+Own checks on r22: check-slvt PASS (2.52% of 82,621 cells),
+check-sram-pin-drc PASS on the top's GDS, check-scan-shift PASS (7
+chains, 15,946 cycles). check-flat-timing FAILS in func mode, setup
+-86.8 ps at SS (``offset_tdata[63]``) and hold -18.5 ps at FF
+(``link_out_data[320]``), because it refers the port delays to the mean
+arrival of every register read flat, the partitions' flops and SRAMs
+included: its reference is an SRAM clock pin of ``u_group_3`` at 894.1 ps
+at SS, some 70 ps after sign-off's. Shift mode passes, and every driven
+net now carries parasitics.
