@@ -245,14 +245,19 @@ placement of the top, and its fix changes the floorplan.
        through six repeaters. The registers next to the other stream ports
        are placed first, at the spine's north edge below their pins, and
        each of those ports has a fixed repeater under its pin, in rows
-       between the partition and the die's edge.
-     - r17, r18, r19, r21
+       between the partition and the die's edge. The global router may
+       not use M3 and M5 beside the north partitions, so that every stream
+       wire crosses on M7.
+     - r17, r18, r19, r21, r22
      - the fused outputs came within 16.6 ps at sign-off in r19 (r18:
        -146.4 ps), once their buffers were pulled below the pins and the
        global router saw M7 at full capacity; the offset inputs still miss
        by 145.8 ps, because their first buffers stood in the west margin,
        and every input's first buffer sees up to 711.5 ps of slew from the
        wire over the partition, see run r19; with a repeater under each
-       stream pin (r21) the top placed at -8.7 ps and its global route
-       reached +3.4 ps after its setup repair with no overflow, and its
-       detailed route and sign-off are still to come
+       stream pin (r21) sign-off read -102.1 ps on the inputs and
+       -61.2 ps on the outputs, from 218 stream wires that went down the
+       margins and the north channel on M3 and M5; with those layers
+       closed there (r22) every output meets setup at sign-off and the
+       inputs miss by 18.2 ps, now mostly through the clock's derates
+       between a port register and the inputs' reference register
