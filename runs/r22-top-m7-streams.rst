@@ -244,7 +244,20 @@ antenna and LVS; DRC alone).
    PASS  routing      6 of 6 items passed, 1224 s
    PASS  lvs          7 of 7 items passed, 837 s
 
-The shift mode's hold misses are the same endpoints. Placement, grid,
+The shift mode's hold misses are the same endpoints. The clocks item
+finds every port register within 30.1 ps of the mean at SS and 18 clock
+pins over the 60 ps slew limit at TT (r21: 58), worst 178.5 ps at
+``u_core.gen_group[2].u_tile_dispatch.rest[173]``. Its leaf net
+(``clknet_2_1_0`` of that dispatcher's rest gate) was not split: its 18
+registers spanned 12.9 um on the clock tree's database and 84.7 um on the
+final one, so cells were moved away from the leaf after the tree was
+built. Which stage moved them was not looked up.
+
+::
+
+   OPEN  clocks
+           fail slew/func/TT: 178.47 ps (at most 60), u_core.gen_group[2].u_tile_dispatch.rest[173]$_DFF_P_/CLK; 18 of 16114 pins over
+           port_skew/func/SS/core_clk: 0.030118 ns (at most 0.04685), u_link.first_data[318]$_DFF_P_/CLK at 0.7442, mean 0.7743; 0 of 2282 port registers over Placement, grid,
 macros, power (238.4 mW at TT on the workload) and corners pass as well.
 
 .. list-table::
@@ -277,6 +290,9 @@ macros, power (238.4 mW at TT on the workload) and corners pass as well.
    * - power
      - 239.6 mW
      - 238.4 mW
+   * - clock pins over 60 ps at TT
+     - 58, worst 137.8 ps
+     - 18, worst 178.5 ps
 
 The worst input's head register is clocked at 713.2 ps against the
 825.5 ps of ``u_core.u_feature_ingress.spare[104]``, the register that
