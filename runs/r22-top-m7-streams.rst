@@ -249,9 +249,11 @@ finds every port register within 30.1 ps of the mean at SS and 18 clock
 pins over the 60 ps slew limit at TT (r21: 58), worst 178.5 ps at
 ``u_core.gen_group[2].u_tile_dispatch.rest[173]``. Its leaf net
 (``clknet_2_1_0`` of that dispatcher's rest gate) was not split: its 18
-registers spanned 12.9 um on the clock tree's database and 84.7 um on the
-final one, so cells were moved away from the leaf after the tree was
-built. Which stage moved them was not looked up.
+registers lie within 12.9 um of each other, but its driver, a BUFx12 of
+the gate's tree, stands some 40 um across and 20 um down from them (at
+92.1, 259.2 um on the clock tree's database), and ``split_wide_leaves``
+judges only the registers' spread. It should also put a buffer next to
+registers whose driver is far.
 
 ::
 
