@@ -310,7 +310,11 @@ is the next step; neither was tried.
 Own checks on r22: check-slvt PASS (2.52% of 82,621 cells),
 check-sram-pin-drc PASS on the top's GDS, check-scan-shift PASS (7
 chains, 15,946 cycles), check-ir-maps PASS (1.317% on VDD, 1.458% on VSS;
-maps dfa_top_ir_VDD_r22.png and dfa_top_ir_VSS_r22.png). check-flat-timing FAILS in func mode, setup
+maps dfa_top_ir_VDD_r22.png and dfa_top_ir_VSS_r22.png), check-clock-tree
+PASS in all six sessions; the SDC sets no clock-path slew limit, so it
+judges no slew, and it reads core_clk's insertion from 375.5 ps at the
+partitions' pins to 948.0 ps at the latest top register at SS
+(``u_core.gen_group[2].u_tile_dispatch.rest[180]``). check-flat-timing FAILS in func mode, setup
 -86.8 ps at SS (``offset_tdata[63]``) and hold -18.5 ps at FF
 (``link_out_data[320]``), because it refers the port delays to the mean
 arrival of every register read flat, the partitions' flops and SRAMs
