@@ -285,7 +285,8 @@ something. Times are from the machine of the run, on eight threads.
        SS, -11.1 at TT, -8.0 at FF
      - 0
      - router 5 (shorts with its own margin obstructions, taken off in
-       the final stage); sign-off DRC not yet read on r22
+       the final stage); sign-off 1,649 markers of M4.W.3, all inside the
+       partitions' SRAM outlines
      - 82,621 cells, 13,357 um2 of cells
 
 Records

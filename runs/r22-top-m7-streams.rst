@@ -244,6 +244,15 @@ antenna and LVS; DRC alone).
    PASS  routing      6 of 6 items passed, 1224 s
    PASS  lvs          7 of 7 items passed, 837 s
 
+DRC on the GDS (3,390 s, nine cores) fails only M4.W.3, the rule of the
+'tool:' row: 1,649 markers, all inside the partitions' SRAM outlines by a
+script over the markers' places (r21: 1,802).
+
+::
+
+   OPEN  drc          3 of 4 items passed, 3390 s
+           fail rule/M4.W.3: 1649 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (203.35, 350.36) in dfa_top, ...
+
 The shift mode's hold misses are the same endpoints. The clocks item
 finds every port register within 30.1 ps of the mean at SS and 18 clock
 pins over the 60 ps slew limit at TT (r21: 58), worst 178.5 ps at
