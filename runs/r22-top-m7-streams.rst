@@ -330,3 +330,23 @@ arrival of every register read flat, the partitions' flops and SRAMs
 included: its reference is an SRAM clock pin of ``u_group_3`` at 894.1 ps
 at SS, some 70 ps after sign-off's. Shift mode passes, and every driven
 net now carries parasitics.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dfa_top.toml --record -j 14`` on the same database
+took about an hour and wrote 18 figures to runs/signoff.csv. Its items
+agree with the parts above. The size item counts 59,746 cells without
+buffers and ties (r16: 58,919) against 54,000. One item failed outside the
+pending list:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dfa_group: build/signoff/dfa_group/report.json says PASS, but changed since: rtl/top/fused_egress.sv
+   SIGNOFF FAIL dfa_top (not signed off): 23 passed; failed: levels; open: size, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's bench runs the partition inside the top, so the top's
+port-enable change of r17 counts as a change of the partition's inputs.
+The partition's sign-off was not run again, for time, and the item has a
+pending row.
