@@ -128,22 +128,28 @@ check-flat-timing-fault:
 	  if [ $$status -eq 0 ]; then echo "the flat timing check passed parasitics with 100 nets missing"; exit 1; fi; \
 	  grep -q 'drivers lack parasitics' $(CHECK_OUT)/faults/flat_timing/check.log
 
-# M4.W.3 on each level's GDS with the SRAMs' M4 pins drawn into their empty layout cells
+# M4.W.3 of the top, where the sign-off DRC leaves the partitions' SRAM pins undrawn: sign-off's own
+# markers must all lie inside the partitions' SRAM outlines, and none may stand there with the pins drawn
 SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+SRAM_PIN_DRC = timeout $(CHECK_TIMEOUT) $(PYTHON) checks/sram_pin_drc.py --gds build/dfa_top/6_final.gds --lef $(SRAM_LEFS)
 
 check-sram-pin-drc:
 	@mkdir -p $(CHECK_OUT)/sram_pin_drc
-	@for level in $(CHECK_LEVELS); do \
-	  timeout $(CHECK_TIMEOUT) $(PYTHON) checks/sram_pin_drc.py --gds build/$$level/6_final.gds --lef $(SRAM_LEFS) \
-	    > $(CHECK_OUT)/sram_pin_drc/$$level.log 2>&1; echo "exit $$?" >> $(CHECK_OUT)/sram_pin_drc/$$level.log; \
-	  cat $(CHECK_OUT)/sram_pin_drc/$$level.log; \
-	done
-	$(call judge_logs,$(foreach level,$(CHECK_LEVELS),$(CHECK_OUT)/sram_pin_drc/$(level).log))
+	@$(SRAM_PIN_DRC) --markers $(SIGNOFF_OUT)/dfa_top/drc/violations.txt \
+	  > $(CHECK_OUT)/sram_pin_drc/dfa_top.log 2>&1; echo "exit $$?" >> $(CHECK_OUT)/sram_pin_drc/dfa_top.log; \
+	  cat $(CHECK_OUT)/sram_pin_drc/dfa_top.log
+	$(call judge_logs,$(CHECK_OUT)/sram_pin_drc/dfa_top.log)
 
-# the partition's GDS without the pins drawn must fail
+# the top's GDS without the pins drawn, and sign-off's markers with one more in the spine, must each fail
 check-sram-pin-drc-fault:
 	@mkdir -p $(CHECK_OUT)/faults/sram_pin_drc
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) checks/sram_pin_drc.py --no-pins --gds build/dfa_group/6_final.gds --lef $(SRAM_LEFS) \
-	  > $(CHECK_OUT)/faults/sram_pin_drc/check.log 2>&1; status=$$?; cat $(CHECK_OUT)/faults/sram_pin_drc/check.log; \
+	@cp $(SIGNOFF_OUT)/dfa_top/drc/violations.txt $(CHECK_OUT)/faults/sram_pin_drc/violations.txt
+	@echo "M4.W.3 111.400 251.600 111.424 251.700" >> $(CHECK_OUT)/faults/sram_pin_drc/violations.txt
+	@$(SRAM_PIN_DRC) --no-pins --markers $(SIGNOFF_OUT)/dfa_top/drc/violations.txt \
+	  > $(CHECK_OUT)/faults/sram_pin_drc/no_pins.log 2>&1; status=$$?; cat $(CHECK_OUT)/faults/sram_pin_drc/no_pins.log; \
 	  if [ $$status -eq 0 ]; then echo "the SRAM pin DRC check passed a GDS without the SRAMs' pins"; exit 1; fi; \
-	  grep -q '^FAIL sram pin drc: [0-9]* M4.W.3 markers' $(CHECK_OUT)/faults/sram_pin_drc/check.log
+	  grep -q '^FAIL sram pin drc: [0-9]* M4.W.3 markers inside' $(CHECK_OUT)/faults/sram_pin_drc/no_pins.log
+	@$(SRAM_PIN_DRC) --markers $(CHECK_OUT)/faults/sram_pin_drc/violations.txt \
+	  > $(CHECK_OUT)/faults/sram_pin_drc/spine_marker.log 2>&1; status=$$?; cat $(CHECK_OUT)/faults/sram_pin_drc/spine_marker.log; \
+	  if [ $$status -eq 0 ]; then echo "the SRAM pin DRC check passed a sign-off marker in the spine"; exit 1; fi; \
+	  grep -q '^FAIL sram pin drc: [0-9]* sign-off M4.W.3 markers outside' $(CHECK_OUT)/faults/sram_pin_drc/spine_marker.log

@@ -7,10 +7,10 @@ CI_CORES ?= 8
 
 ci: ci-function ci-reset-x ci-group-place ci-top-synth ci-early ci-targets ci-targets-fault
 
-# bench and mutants at both levels; the partition is tested where it stands in the top
+# bench, coverage and mutants at both levels; the partition is tested where it stands in the top
 ci-function:
-	$(SIGNOFF) run signoff/dfa_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/dfa_group.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_group
+	$(SIGNOFF) run signoff/dfa_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/dfa_group.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_group
 
 # no control output of the top is unknown after reset (Icarus, four states)
 ci-reset-x:
