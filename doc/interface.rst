@@ -15,10 +15,30 @@ Frame start, alignment and abort.
 Ports
 -----
 
-A budget is the delay outside the unit, relative to the clock at the pin. It
-applies to the inputs and the outputs of its interface alike, with a maximum
-as given and a minimum of 0 ps. Every port is driven by a
-BUFx4_ASAP7_75t_R cell and loaded with 10 fF.
+A budget is the delay outside the unit, counted from the mean arrival of its
+clock at the unit's registers. It applies to the inputs and the outputs of
+its interface alike, with a maximum as given and a minimum of 0 ps. Every
+port is driven by a BUFx4_ASAP7_75t_R cell and loaded with 10 fF.
+
+The table gives that arrival after the clock pin on the routed top of run
+r22. The core_clk figure at SS is the arrival at the register that the
+sign-off of the routed top of r22 refers the port delays to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 825.5 ps
+     - (figure pending)
+     - (figure pending)
+   * - ring_clk
+     - (figure pending)
+     - (figure pending)
+     - (figure pending)
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
