@@ -86,6 +86,9 @@ carries traffic, including during a core reset, because the link stages are
 clocked by it. The stages have no reset, and the link owner's own reset
 empties them in two cycles.
 
+Outside a reset, ring_clk may stop at any time, and core_clk while the unit
+is idle and the link carries nothing. The unit continues where it stopped.
+
 Programming the settings
 ------------------------
 
@@ -100,7 +103,7 @@ after the transfer. A frame that is already running keeps its set. Frames
 whose start beats are presented after COMMIT bit 0 has read 0 therefore use
 the new set. Writing COMMIT with bit 1 set clears STATUS through the same
 transfer. CRC_ERRORS counts write frames that were refused for a bad CRC, and
-any write clears it.
+any write of CRC_ERRORS clears it.
 
 After a core reset the unit fetches the committed set by itself and holds
 ``offset_tready`` and ``feature_tready`` low until it has arrived, so the

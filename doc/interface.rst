@@ -534,13 +534,18 @@ and that beat is compared again. The settings set of a
 frame is the one that the core holds when the frame-start beats are
 accepted, and the whole frame uses it.
 
+Beats without frame start after the last beat of a frame are dropped up to
+the next frame-start beat. Dropped beats are neither checked nor converted
+and set no STATUS bit.
+
 A beat whose TUSER bits 0 to 2 or TLAST differ from the order above is an
 order error. It sets STATUS bit 0 (offsets) or bit 1 (features) and aborts
-the frame on both streams. The fused stream then completes the pixel that it
-has started and sends nothing more of the frame, so the frame ends at a pixel
-boundary without TLAST. Both inputs accept and drop beats up to a frame-start
-beat, where the offending beat counts if it carries frame start, and then
-align as above. The next fused beat is a frame-start beat.
+the frame on both streams. The fused stream ends the frame at a pixel
+boundary, after at most the pixels whose input beats all came before the
+offending beat. Both inputs accept and drop beats up to a frame-start beat,
+where the offending beat counts if it carries frame start and is not itself
+the first beat of the aborted frame, which is dropped. The inputs then align
+as above. The next fused beat is a frame-start beat.
 
 Status
 ------
@@ -658,7 +663,8 @@ Register map
      - read, write
      - 0
      - write: bit 0 commits the settings, bit 1 clears STATUS. Read: bit 0
-       a transfer is in progress or waiting
+       a transfer is in progress or waiting, also while the ring answers the
+       core's request after a core reset
    * - 0x1C
      - STATUS
      - read
@@ -670,7 +676,8 @@ Register map
      - CRC_ERRORS
      - read, write
      - 0
-     - [15:0] write frames with a bad CRC, saturating. Any write clears it
+     - [15:0] write frames with a bad CRC, saturating. Any write of
+       CRC_ERRORS clears it
 
 Other addresses read 0 and ignore writes. Register fields not listed read 0.
 
@@ -681,10 +688,10 @@ A commit copies STRIPS, ROW_PAIRS, SCALE, SHIFT, ZERO_POINT and the clear
 request into a held set in the ring domain and raises a four-phase request to
 the core. The core copies the held set and acknowledges. The copy applies
 from the next frame start that the inputs accept, and a clear request clears
-STATUS as soon as the core has copied it. COMMIT bit 0 reads 1 while a
-transfer is in progress or waiting. After its own reset the core asks
-for one copy, and until that copy has arrived ``offset_tready`` and
-``feature_tready`` stay low.
+STATUS as soon as the core has copied it. After its own reset the core
+takes one copy of the held set. The core asks while its reset is low and
+copies the set after the release. Until that copy has arrived
+``offset_tready`` and ``feature_tready`` stay low.
 
 Resets
 ------
@@ -717,15 +724,18 @@ the pin falls until it is released.
    * - ring_*
      - unaffected, registers keep their values
      - bytes are forwarded unchanged one cycle later and no frame is acted
-       on. Frames that start two or more ring cycles after release are
-       decoded again, a frame that starts in the first cycle may pass
-       undecoded, and the registers hold their reset values
+       on. After release the registers hold their reset values. A frame
+       whose start byte is taken at the first or second ring_clk edge after
+       ring_rst_n rises is not decoded, and frames from the third edge on
+       are decoded
    * - scan_*
      - shift mode only
      - shift mode only
 
-Neither reset alone raises a settings request on the other side. After a ring
-reset alone the core keeps its set. The held set in the ring domain is
+Neither reset alone raises a settings request on the other side. A ring
+reset during a settings transfer either cancels it or lets it complete, so
+the core keeps its set or takes the new one whole. After a ring reset outside
+a transfer the core keeps its set. The held set in the ring domain is
 returned to its reset value only while no transfer is in flight.
 
 Conflicts
@@ -784,6 +794,7 @@ resource, with the outcome or a statement that the order is free.
    * - order error on one stream while the other is mid-frame
      - Both streams abort the frame and restart at the same next frame.
    * - order error while a fused pixel is partly sent
-     - The pixel is completed and nothing more of the frame is sent.
+     - The frame ends at a pixel boundary as given in the section Frame
+       start, alignment and abort.
    * - core_rst_n or ring_rst_n during traffic
      - The outcome per port is given in the section Resets.

@@ -295,7 +295,8 @@ Stream order checks
 ~~~~~~~~~~~~~~~~~~~
 
 Each ingress knows from the settings of the frame which beat comes next, and
-checks the frame-start, strip-start and kind bits and TLAST of every beat.
+checks the frame-start, strip-start and kind bits and TLAST of every beat of
+the frame.
 A mismatch sets the sticky status bit *offset order error* or *feature order
 error* and aborts the frame.
 
@@ -325,13 +326,13 @@ On an order error in either stream the frame is aborted in every unit:
    discarded.
 3. The offset buffers, lateral buffer, result buffers and slot table are
    emptied.
-4. The fused stream completes the pixel whose beats it has started to
-   present and sends nothing more of the frame.
-5. Both ingresses drop beats up to a frame-start beat (the offending beat
-   itself counts if it carries frame start) and align as above.
+4. The fused stream ends the frame at a pixel boundary, after at most the
+   pixels whose input beats all came before the offending beat.
+5. Both ingresses drop beats up to a frame-start beat and align as above.
+   The offending beat counts if it carries frame start and is not itself the
+   first beat of the aborted frame, which is dropped.
 
-The fused stream of an aborted frame therefore ends at a pixel boundary
-without TLAST, and the next frame begins with a frame-start beat.
+The next frame of the fused stream begins with a frame-start beat.
 
 Window and slot rules
 ---------------------
@@ -743,7 +744,8 @@ Register map
      - 0
      - write: bit 0 commits the settings, bit 1 clears STATUS, and a write
        with either bit set starts a transfer or queues one behind the
-       running transfer. Read: bit 0 a transfer is in progress or waiting
+       running transfer. Read: bit 0 a transfer is in progress or waiting,
+       also while the ring answers the core's request after a core reset
    * - 0x1C
      - STATUS
      - read
@@ -755,7 +757,8 @@ Register map
      - CRC_ERRORS
      - read, write
      - 0
-     - [15:0] write frames with a bad CRC, saturating. Any write clears it
+     - [15:0] write frames with a bad CRC, saturating. Any write of
+       CRC_ERRORS clears it
 
 Other addresses, and addresses that are not a multiple of 4, read 0 and ignore
 writes. The value of a read is taken when its address byte arrives. Writes
@@ -782,8 +785,9 @@ copy applies from the next frame start that the ingresses accept. A clear
 request clears STATUS at once. A commit during a transfer waits and starts
 when the transfer ends.
 
-After its own reset the core asks for one copy. The ring answers with its held
-set. Until that copy has arrived, the core holds ``offset_tready`` and
+After its own reset the core takes one copy of the held set. The core asks
+while its reset is low and copies the set after the release. Until that copy
+has arrived, the core holds ``offset_tready`` and
 ``feature_tready`` low, so the first frame after a core reset uses the
 committed settings.
 
@@ -845,8 +849,7 @@ the link stages have no reset, so their outputs keep moving during a reset.
      - unaffected
    * - ring
      - unaffected
-     - bytes are forwarded unchanged, and frames are decoded again from the
-       next frame start after release
+     - bytes are forwarded unchanged and no frame is decoded
 
 The held settings set in the ring domain is returned to its reset value only
 while no transfer is in flight, so a ring reset never changes it while the
@@ -871,8 +874,7 @@ been released, while the other domain keeps running.
      - TREADY stays low until the core's settings copy has arrived. Beats are
        then accepted and dropped up to a frame-start beat, which is aligned
        as in the section on frame start
-     - unaffected. The core keeps its settings and the frame in progress
-       continues
+     - unaffected. The frame in progress continues
    * - fused_*
      - the first beat with TVALID high is a frame-start beat
      - unaffected
@@ -881,15 +883,18 @@ been released, while the other domain keeps running.
      - unaffected
    * - ring_*
      - unaffected. The ring registers keep their values
-     - the ring registers hold their reset values. Frames that start after
-       release are decoded and answered
+     - the ring registers hold their reset values. A frame whose start byte
+       is taken at the first or second ring_clk edge after ring_rst_n rises
+       is not decoded, and frames from the third edge on are decoded and
+       answered
    * - scan_*
      - used in shift mode only
      - used in shift mode only
 
-Neither reset alone raises a settings request on the other side. After a core
-reset the core asks for one copy, and the ring answers with its held set.
-After a ring reset the core keeps the set that it holds.
+Neither reset alone raises a settings request on the other side. A ring reset
+during a settings transfer either cancels it or lets it complete, so the core
+keeps its set or takes the new one whole. After a ring reset outside a
+transfer the core keeps the set that it holds.
 
 The minimum low times are set by what each reset must pass through and clear.
 The core reset passes the two synchronizer stages, the registered partition
