@@ -123,6 +123,8 @@ TOP_RUN = cd $(TOP) && BLOCK=dfa_top
 # run or the checks beside it. The thread count is part of its hash, so a rerun repeats it exactly.
 TOP_ROUTE_THREADS ?= 14
 
+
+.PHONY: top-views top-handoff-sdc
 .PHONY: top-synth top-floorplan top-place top-cts top-place-picture top-cts-picture top-place-congestion top-cts-congestion top-route top-final
 
 $(TOP)/hash/synth: FORCE
@@ -177,6 +179,25 @@ $(TOP)/hash/gds: $(TOP)/6_final.def $(GROUP)/6_final.gds FORCE
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
+# the top's own abstract and timing views, one corner a session as for the partition
+$(TOP)/hash/views: $(TOP)/6_final.odb FORCE
+	$(call content_hash,$(TOP)/6_final.odb flow/scripts/views.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_VIEWS),)
+$(TOP)/dfa_top_slow.lib: $(TOP)/hash/views
+	$(TOP_RUN) CORNER=slow $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/views.tcl > logs/6_views_slow.log 2>&1
+$(TOP)/dfa_top_typical.lib: $(TOP)/hash/views
+	$(TOP_RUN) CORNER=typical $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/views.tcl > logs/6_views_typical.log 2>&1
+$(TOP)/dfa_top_fast.lib: $(TOP)/hash/views
+	$(TOP_RUN) CORNER=fast $(OPENROAD) -exit -no_init -no_splash $(CURDIR)/flow/scripts/views.tcl > logs/6_views_fast.log 2>&1
+$(TOP)/dfa_top.lef: $(TOP)/dfa_top_typical.lib
+
+# hand-off constraints of each mode and corner, with the port references as numbers
+TOP_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TOP)/dfa_top_$(mode)_$(corner).sdc))
+$(TOP)/hash/handoff_sdc: $(TOP)/6_final.odb FORCE
+	$(call content_hash,$(TOP)/6_final.odb flow/scripts/handoff_sdc.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_VIEWS),)
+$(TOP)/dfa_top_%.sdc: $(TOP)/hash/handoff_sdc
+	$(TOP_RUN) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) -exit -no_init -no_splash \
+	  $(CURDIR)/flow/scripts/handoff_sdc.tcl > logs/6_handoff_sdc_$*.log 2>&1
+
 $(TOP)/6_final.gds: $(TOP)/hash/gds
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
@@ -224,7 +245,9 @@ top-global-route: $(TOP)/5_1_global_route.odb
 top-route: $(TOP)/5_route.odb
 top-gds: $(TOP)/6_final.gds
 top-picture: $(TOP)/reports/layout.png
-top-final: $(TOP)/6_final.odb top-gds top-picture
+top-views: $(TOP)/dfa_top_slow.lib $(TOP)/dfa_top_typical.lib $(TOP)/dfa_top_fast.lib
+top-handoff-sdc: $(TOP_HANDOFF_SDC)
+top-final: $(TOP)/6_final.odb top-views top-handoff-sdc top-gds top-picture
 
 # hand-off views of both levels: GDS, abstract, timing views, netlist, parasitics and constraints
 HANDOFF := build/handoff
@@ -234,7 +257,8 @@ handoff: group-final top-final
 	@mkdir -p $(HANDOFF)/dfa_group $(HANDOFF)/dfa_top
 	cp $(GROUP)/6_final.gds $(GROUP)/dfa_group.lef $(GROUP)/dfa_group_slow.lib $(GROUP)/dfa_group_typical.lib \
 	  $(GROUP)/dfa_group_fast.lib $(GROUP)/6_final.v $(GROUP)/6_final.spef $(GROUP_SDC) $(HANDOFF)/dfa_group/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_SDC) $(HANDOFF)/dfa_top/
+	cp $(TOP)/6_final.gds $(TOP)/dfa_top.lef $(TOP)/dfa_top_slow.lib $(TOP)/dfa_top_typical.lib $(TOP)/dfa_top_fast.lib \
+	  $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_HANDOFF_SDC) $(HANDOFF)/dfa_top/
 
 # every level from the sources to GDS, then sign-off and the project's own checks, partition first
 signoff-group: group-final

@@ -2,8 +2,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# write_timing_model counts a clock port's driver into every arc, so the top's
+# timing views are written with TIMING_VIEW set and no driver there
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+}
 
 # derates
 set_timing_derate -early 0.95
