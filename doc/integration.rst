@@ -142,13 +142,16 @@ The views are built by make from a clean checkout with the installed tools.
    * - LEF
      - abstract for placement and routing at chip level
    * - Liberty
-     - timing model for chip-level timing
+     - timing model for chip-level timing, one file for each of the SS, TT
+       and FF corners
    * - netlist
      - Verilog netlist for simulation and equivalence
    * - SPEF
      - extracted parasitics for chip-level timing
    * - SDC
-     - constraints by mode, arranged by clock and interface
+     - constraints for each mode and corner, arranged by clock and interface,
+       with every port delay given from the clock pin (the budget moved by the
+       mean clock arrival at the unit's registers at that corner)
 
 Timing that rests on the SRAM Liberty is an estimate, because that Liberty is
 typical only. The implemented figures are recorded in the run records.
