@@ -850,7 +850,7 @@ module dfa_tb;
       REG_SHIFT: shadow[3] = data & 32'h1F;
       REG_ZERO_POINT: shadow[4] = data & 32'hFF;
       REG_COMMIT: begin
-        if (data[1:0] != 2'b00) begin
+        if (data[0]) begin
           for (int i = 0; i < 5; i++) begin
             held[i] = shadow[i];
             core_set[i] = shadow[i];
@@ -1220,6 +1220,28 @@ module dfa_tb;
     index = start_frame(4, 8'd44, 1'b0);
     wait_done(index);
     check_status(8'(field(4, 11)), 8'hFF, "after a core reset and one frame");
+
+    // STATUS cleared alone while new values wait uncommitted
+    ring_write(REG_SCALE, field(0, 8));
+    ring_write(REG_ZERO_POINT, field(3, 10));
+    clear_status();
+    check_status(8'h00, 8'hFF, "after a clear alone");
+    index = start_frame(4, 8'd45, 1'b0);
+    wait_done(index);
+    check_status(8'(field(4, 11)), 8'hFF, "after a clear alone and one frame");
+
+    // the copy after a core reset is still the committed set
+    core_reset(12);
+    index = start_frame(4, 8'd46, 1'b0);
+    wait_done(index);
+
+    // ring reset alone, then STATUS cleared
+    ring_reset(4);
+    repeat (4) @(posedge ring_clk);
+    clear_status();
+    index = start_frame(4, 8'd47, 1'b0);
+    wait_done(index);
+    check_status(8'(field(4, 11)), 8'hFF, "after a ring reset, a clear alone and one frame");
   endtask
 
   task automatic other_node_traffic(input int frames);
