@@ -775,17 +775,20 @@ starts, so commits that wait merge into one.
 Settings transfer
 ~~~~~~~~~~~~~~~~~
 
-A commit copies STRIPS, ROW_PAIRS, SCALE, SHIFT, ZERO_POINT and the clear
-request into a held set in the ring domain and raises a four-phase request to
-the core. The core copies the held set on the request and acknowledges. The
-copy applies from the next frame start that the ingresses accept. A clear
-request clears STATUS at once. A commit during a transfer waits and starts
-when the transfer ends.
+A transfer carries a held set of the settings in the ring domain, a commit
+flag and the clear request to the core over a four-phase request and
+acknowledge. A commit copies STRIPS, ROW_PAIRS, SCALE, SHIFT and ZERO_POINT
+into the held set and sets the commit flag. The core copies the held set from
+a transfer with the commit flag set. A transfer without it leaves the core's
+set unchanged, except the first after a core reset. The copy applies from the
+next frame start that the ingresses accept. A clear request clears STATUS at
+once. A write to COMMIT during a transfer waits and starts when the transfer
+ends.
 
 After its own reset the core asks for one copy. The ring answers with its held
-set. Until that copy has arrived, the core holds ``offset_tready`` and
-``feature_tready`` low, so the first frame after a core reset uses the
-committed settings.
+set, and the core copies it from the first transfer that arrives. Until that
+copy has arrived, the core holds ``offset_tready`` and ``feature_tready`` low,
+so the first frame after a core reset uses the committed settings.
 
 Clocks and resets
 -----------------

@@ -89,7 +89,7 @@ reason = "four-phase settings request and acknowledge, the core's request for a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control_ring.u_settings_sender.held_clear", "u_control_ring.u_settings_sender.held_zero_point", "u_control_ring.u_settings_sender.held_strips", "u_control_ring.u_settings_sender.held_shift", "u_control_ring.u_settings_sender.held_scale", "u_control_ring.u_settings_sender.held_row_pairs"]
+from = ["u_control_ring.u_settings_sender.held_clear", "u_control_ring.u_settings_sender.held_commit", "u_control_ring.u_settings_sender.held_zero_point", "u_control_ring.u_settings_sender.held_strips", "u_control_ring.u_settings_sender.held_shift", "u_control_ring.u_settings_sender.held_scale", "u_control_ring.u_settings_sender.held_row_pairs"]
 reason = "the held settings set is loaded a ring cycle before the request rises and stays still until the acknowledge returns; the core copies it only on the synchronized request"
 
 [[crossing]]

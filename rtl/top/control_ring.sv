@@ -20,6 +20,7 @@ module control_ring (
   output logic [15:0] held_scale,
   output logic [4:0]  held_shift,
   output logic [7:0]  held_zero_point,
+  output logic        held_commit,
   output logic        held_clear,
 
   input  logic [7:0]  core_status
@@ -100,6 +101,7 @@ module control_ring (
     .held_scale           (held_scale),
     .held_shift           (held_shift),
     .held_zero_point      (held_zero_point),
+    .held_commit          (held_commit),
     .held_clear           (held_clear)
   );
 

@@ -97,6 +97,7 @@ module dfa_top (
   logic [15:0] held_scale;
   logic [4:0]  held_shift;
   logic [7:0]  held_zero_point;
+  logic        held_commit;
   logic        held_clear;
   logic [7:0]  core_status;
 
@@ -118,6 +119,7 @@ module dfa_top (
     .held_scale           (held_scale),
     .held_shift           (held_shift),
     .held_zero_point      (held_zero_point),
+    .held_commit          (held_commit),
     .held_clear           (held_clear),
     .core_status          (core_status)
   );
@@ -142,6 +144,7 @@ module dfa_top (
     .held_scale           (held_scale),
     .held_shift           (held_shift),
     .held_zero_point      (held_zero_point),
+    .held_commit          (held_commit),
     .held_clear           (held_clear),
     .settings_valid       (settings_valid),
     .settings_update      (settings_update),

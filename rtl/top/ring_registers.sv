@@ -60,9 +60,9 @@ module ring_registers (
     end
   end
 
-  // commit
-  assign commit = write_enable && write_address == ADDRESS_COMMIT && write_data[1:0] != 2'b00;
-  assign commit_clear = write_data[1];
+  // commit and clear
+  assign commit = write_enable && write_address == ADDRESS_COMMIT && write_data[0];
+  assign commit_clear = write_enable && write_address == ADDRESS_COMMIT && write_data[1];
 
   // write frames with a bad crc
   logic [15:0] crc_errors;

@@ -19,6 +19,7 @@ module ring_settings_sender (
   output logic [15:0] held_scale,
   output logic [4:0]  held_shift,
   output logic [7:0]  held_zero_point,
+  output logic        held_commit,
   output logic        held_clear
 );
 
@@ -54,24 +55,26 @@ module ring_settings_sender (
   );
 
   // transfer start
-  logic start_commit;
+  logic queued;
+  logic start_queued;
   logic start_want;
 
-  assign start_commit = transfer_state == TRANSFER_IDLE && commit_pending && !acknowledge_seen;
-  assign start_want = transfer_state == TRANSFER_IDLE && !commit_pending && want_seen && !acknowledge_seen;
+  assign queued = commit_pending || clear_pending;
+  assign start_queued = transfer_state == TRANSFER_IDLE && queued && !acknowledge_seen;
+  assign start_want = transfer_state == TRANSFER_IDLE && !queued && want_seen && !acknowledge_seen;
 
-  // pending commit
+  // pending commit and clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       clear_pending <= 1'b0;
     end else begin
-      commit_pending <= (commit_pending && !start_commit) || commit;
-      clear_pending <= (clear_pending && !start_commit) || (commit && commit_clear);
+      commit_pending <= (commit_pending && !start_queued) || commit;
+      clear_pending <= (clear_pending && !start_queued) || commit_clear;
     end
   end
 
-  assign transfer_busy = transfer_state != TRANSFER_IDLE || commit_pending;
+  assign transfer_busy = transfer_state != TRANSFER_IDLE || queued;
 
   // four-phase handshake
   // The held set is loaded one ring cycle ahead of the request, so it has settled
@@ -83,7 +86,7 @@ module ring_settings_sender (
     end else begin
       case (transfer_state)
         TRANSFER_IDLE: begin
-          if (start_commit || start_want) begin
+          if (start_queued || start_want) begin
             transfer_state <= TRANSFER_LOAD;
           end
         end
@@ -109,7 +112,8 @@ module ring_settings_sender (
   // held set
   // A ring reset returns the held set to the reset values only after the request and
   // the seen acknowledge have both been low for two cycles, so the core never copies
-  // it while it changes.
+  // it while it changes. Otherwise the set changes only on a commit, so a core that asks
+  // for a copy after its reset gets the committed set.
   logic handshake_quiet;
   logic handshake_quiet_previous;
 
@@ -127,16 +131,21 @@ module ring_settings_sender (
         held_scale <= 16'd1;
         held_shift <= 5'd0;
         held_zero_point <= 8'd0;
+        held_commit <= 1'b0;
         held_clear <= 1'b0;
       end
-    end else if (start_commit) begin
-      held_strips <= strips;
-      held_row_pairs <= row_pairs;
-      held_scale <= scale;
-      held_shift <= shift;
-      held_zero_point <= zero_point;
+    end else if (start_queued) begin
+      if (commit_pending) begin
+        held_strips <= strips;
+        held_row_pairs <= row_pairs;
+        held_scale <= scale;
+        held_shift <= shift;
+        held_zero_point <= zero_point;
+      end
+      held_commit <= commit_pending;
       held_clear <= clear_pending;
     end else if (start_want) begin
+      held_commit <= 1'b0;
       held_clear <= 1'b0;
     end
   end

@@ -10,6 +10,7 @@ module settings_core (
   input  logic [15:0] held_scale,
   input  logic [4:0]  held_shift,
   input  logic [7:0]  held_zero_point,
+  input  logic        held_commit,
   input  logic        held_clear,
 
   output logic        settings_valid,
@@ -35,8 +36,13 @@ module settings_core (
   // The held bus crosses without synchronizers. The ring keeps it stable while the
   // request is high, and the copy is taken only after the request has been synchronized.
   logic copy;
+  logic load;
 
   assign copy = request_seen && !settings_acknowledge;
+
+  // A transfer without a commit leaves the set alone, unless it answers the copy that the
+  // core asks for after its reset.
+  assign load = copy && (held_commit || settings_want);
 
   // handshake
   always_ff @(posedge clk) begin
@@ -52,7 +58,7 @@ module settings_core (
         settings_want <= 1'b0;
         settings_valid <= 1'b1;
       end
-      settings_update <= copy;
+      settings_update <= load;
       status_clear <= copy && held_clear;
     end
   end
@@ -65,7 +71,7 @@ module settings_core (
       settings_scale <= 16'd1;
       settings_shift <= 5'd0;
       settings_zero_point <= 8'd0;
-    end else if (copy) begin
+    end else if (load) begin
       settings_strips <= held_strips;
       settings_row_pairs <= held_row_pairs;
       settings_scale <= held_scale;
