@@ -371,6 +371,11 @@ def case_edges():
     settings = output_settings(rng, 0, 1)
     case.add(make_frame(settings, pools, lambda y, x, g: inside_record(rng, settings, y, x)
                         + random_halfwords(rng, 5)))
+
+    # 32 x 8, and the same frame cut in lateral rows 2 and 3, at every beat of a pixel
+    full, _ = case.add(make_frame(output_settings(rng, 0, 3), pools))
+    for cut in range(520, 730, 19):
+        case.view(full, feature_count=cut)
     return case
 
 

@@ -33,6 +33,7 @@ module dfa_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
   localparam int READY_HOLD = 3;
+  localparam int READY_EVERY = 4;
 
   localparam int STRETCH_NONE = 0;
   localparam int STRETCH_STEADY = 1;
@@ -400,6 +401,8 @@ module dfa_tb;
   int     ready_mode = READY_ALWAYS;
   int     ready_percent = 100;
   int     ready_hold_left = 0;
+  int     ready_period = 1;
+  int     ready_phase = 0;
   bit     fused_ready_now = 1'b0;
   bit     fused_stalled = 1'b0;
   logic [144:0] fused_held = '0;
@@ -567,6 +570,10 @@ module dfa_tb;
         end else begin
           fused_ready_now = int'(random_fused[31:24]) % 100 < ready_percent;
         end
+      end
+      READY_EVERY: begin
+        ready_phase = ready_phase + 1 >= ready_period ? 0 : ready_phase + 1;
+        fused_ready_now = ready_phase == 0;
       end
       default: fused_ready_now = 1'b0;
     endcase
@@ -1483,6 +1490,7 @@ module dfa_tb;
 
   task automatic test_edges();
     int index;
+    int aborted [20];
     load_case("edges");
     ready_mode = READY_RANDOM;
     ready_percent = 90;
@@ -1492,6 +1500,28 @@ module dfa_tb;
       wait_done(index);
       check_status(8'(field(t, 11)), 8'hFF, $sformatf("after frame %0d", 60 + t));
     end
+
+    // The feature stream cuts each frame in a lateral row with the next frame's start beat, while the
+    // consumer takes one beat in five cycles. The pixel on the port when the frame is aborted is
+    // completed, and every beat of it must carry its own results.
+    program_settings(3, 2'b11);
+    ready_mode = READY_EVERY;
+    ready_period = 5;
+    for (int k = 0; k < 20; k++) begin
+      aborted[k] = expect_frame(3, 8'(80 + k), 1'b1);
+      send_offsets(3, 8'(80 + k), aborted[k]);
+      send_features(4 + k % 12, 8'(80 + k), aborted[k]);
+    end
+    index = start_frame(3, 8'd100, 1'b0);
+    wait (instance_done[aborted[19]]);
+    ready_mode = READY_RANDOM;
+    wait_done(index);
+    for (int k = 0; k < 20; k++) begin
+      if (instance_beats[aborted[k]] == 0) begin
+        fail($sformatf("bench: frame %0d was aborted before any of its pixels was sent", 80 + k));
+      end
+    end
+    check_status(8'h02, 8'h03, "after the order errors in lateral rows");
   endtask
 
   task automatic test_datapath();

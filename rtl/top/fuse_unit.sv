@@ -63,7 +63,9 @@ module fuse_unit (
 
   // Results of an aborted frame are dropped as they come, which returns the
   // credit that the last tap of a pixel still in issue may be waiting for.
-  assign discard = ~busy & (&result_ready) & stopped;
+  // Dropping waits for idle, because a pixel that has finished still loads its
+  // last two parts from the buffer heads in the next two cycles.
+  assign discard = idle & (&result_ready) & stopped;
   assign finish = busy & (step == 4'd15);
   assign pair = row[10:1];
   assign pair_end = (&column) & row[0];
