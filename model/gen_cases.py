@@ -324,6 +324,16 @@ def case_order():
     feature_count = case.templates[full_a]["feature_count"]
     case.view(full_a, feature_count=feature_count // 2 + 37)
     case.view(full_a, offset_count=offset_count // 2 + 13)
+
+    # one coarse row, so that a frame's first coarse beat waits for the slot that
+    # the previous frame holds; the restarted frame has the same offsets and new
+    # features, and the same offsets also break off after 230 beats
+    small = output_settings(rng, 0, 0)
+    frame_c = make_frame(small, pools)
+    other = make_frame(small, pools)
+    case.add(frame_c)
+    restarted, _ = case.add(model.Frame(small, frame_c.offsets, other.coarse, other.lateral))
+    case.view(restarted, offset_count=230)
     return case
 
 

@@ -260,10 +260,12 @@ module dfa_tb;
   bit          instance_offset_start [INSTANCES];
   bit          instance_feature_start [INSTANCES];
 
+  // a restart job's frame-start beat comes in the middle of the stream's frame
   typedef struct packed {
     logic [15:0] template_index;
     logic [7:0]  number;
     logic [15:0] instance_id;
+    logic        restart;
   } job_t;
 
   job_t offset_jobs[$];
@@ -313,6 +315,7 @@ module dfa_tb;
   int   offset_position = 0;
   int   offset_count = 0;
   int   offset_base = 0;
+  bit   offset_port_restart = 1'b0;
 
   always @(posedge core_clk) begin
     logic [23:0] entry;
@@ -342,6 +345,7 @@ module dfa_tb;
         offset_tdata <= words[entry[15:0]];
         offset_tuser <= input_user(entry, offset_job.number, random_offset);
         offset_tlast <= entry[20];
+        offset_port_restart <= offset_job.restart && offset_position == 0;
       end
     end
     offset_tvalid <= offset_presenting;
@@ -357,6 +361,7 @@ module dfa_tb;
   int   feature_base = 0;
   int   feature_stop_instance = -1;
   int   feature_stop_position = 0;
+  bit   feature_port_restart = 1'b0;
 
   always @(posedge core_clk) begin
     logic [23:0] entry;
@@ -387,6 +392,7 @@ module dfa_tb;
         feature_tdata <= words[entry[15:0]];
         feature_tuser <= input_user(entry, feature_job.number, random_feature);
         feature_tlast <= entry[20];
+        feature_port_restart <= feature_job.restart && feature_position == 0;
       end
     end
     feature_tvalid <= feature_presenting;
@@ -571,6 +577,82 @@ module dfa_tb;
       default: fused_ready_now = 1'b0;
     endcase
     fused_tready <= fused_ready_now;
+  end
+
+  // Frame starts at the input ports. A frame-start beat is taken only while the other stream offers one as well,
+  // both in the same cycle with equal numbers, and alone as the older of two numbers. A restart beat comes in
+  // the middle of its own frame, so it is taken at once, and it then waits inside as the other stream's partner
+  // until that stream takes a start beat of the same number, or its own stream takes its next one.
+  bit         offset_inside = 1'b0;
+  bit         feature_inside = 1'b0;
+  logic [7:0] offset_inside_number = '0;
+  logic [7:0] feature_inside_number = '0;
+  longint     start_pairs = 0;
+
+  task automatic check_start(input string name, input string other_name, input bit offset_side,
+                             input logic [7:0] number, input bit other_inside, input logic [7:0] other_inside_number,
+                             input bit other_valid, input logic [15:0] other_user, input bit other_ready);
+    logic [7:0] other_number;
+    logic [7:0] difference;
+    bit         older;
+    if (!other_inside && !(other_valid && other_user[0])) begin
+      fail($sformatf("%s frame-start beat of frame %0d taken while the %s stream offers no frame-start beat", name,
+                     number, other_name));
+      return;
+    end
+    other_number = other_inside ? other_inside_number : other_user[15:8];
+    if (number == other_number) begin
+      if (!other_inside && !other_ready) begin
+        fail($sformatf("%s frame-start beat of frame %0d taken, and the %s one of the same number not in that cycle",
+                       name, number, other_name));
+      end
+      if (offset_side || other_inside) begin
+        start_pairs = start_pairs + 1;
+      end
+      return;
+    end
+    difference = offset_side ? number - other_number : other_number - number;
+    older = offset_side ? difference[7] : !difference[7];
+    if (!older) begin
+      fail($sformatf("%s frame-start beat of frame %0d taken against the older %s frame %0d", name, number,
+                     other_name, other_number));
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    bit offset_start;
+    bit feature_start;
+    if (!core_rst_n) begin
+      offset_inside = 1'b0;
+      feature_inside = 1'b0;
+    end else if (checking) begin
+      offset_start = offset_tvalid && offset_tready && offset_tuser[0];
+      feature_start = feature_tvalid && feature_tready && feature_tuser[0];
+      if (offset_start && !offset_port_restart) begin
+        check_start("offset", "feature", 1'b1, offset_tuser[15:8],
+                    feature_inside && !(feature_start && !feature_port_restart), feature_inside_number,
+                    feature_tvalid, feature_tuser, feature_tready);
+      end
+      if (feature_start && !feature_port_restart) begin
+        check_start("feature", "offset", 1'b0, feature_tuser[15:8],
+                    offset_inside && !(offset_start && !offset_port_restart), offset_inside_number,
+                    offset_tvalid, offset_tuser, offset_tready);
+      end
+      if (offset_start && !offset_port_restart && feature_inside && feature_inside_number == offset_tuser[15:8]) begin
+        feature_inside = 1'b0;
+      end
+      if (feature_start && !feature_port_restart && offset_inside && offset_inside_number == feature_tuser[15:8]) begin
+        offset_inside = 1'b0;
+      end
+      if (offset_start) begin
+        offset_inside = offset_port_restart && !feature_start;
+        offset_inside_number = offset_tuser[15:8];
+      end
+      if (feature_start) begin
+        feature_inside = feature_port_restart && !offset_start;
+        feature_inside_number = feature_tuser[15:8];
+      end
+    end
   end
 
   // outputs of the core domain during a core reset
@@ -935,19 +1017,21 @@ module dfa_tb;
     return index;
   endfunction
 
-  task automatic send_offsets(input int template_index, input logic [7:0] number, input int index);
-    offset_jobs.push_back({16'(template_index), number, 16'(index)});
+  task automatic send_offsets(input int template_index, input logic [7:0] number, input int index,
+                              input bit restart = 1'b0);
+    offset_jobs.push_back({16'(template_index), number, 16'(index), restart});
   endtask
 
-  task automatic send_features(input int template_index, input logic [7:0] number, input int index);
-    feature_jobs.push_back({16'(template_index), number, 16'(index)});
+  task automatic send_features(input int template_index, input logic [7:0] number, input int index,
+                               input bit restart = 1'b0);
+    feature_jobs.push_back({16'(template_index), number, 16'(index), restart});
   endtask
 
   function automatic int start_frame(input int template_index, input logic [7:0] number, input bit may_abort);
     int index;
     index = expect_frame(template_index, number, may_abort);
-    offset_jobs.push_back({16'(template_index), number, 16'(index)});
-    feature_jobs.push_back({16'(template_index), number, 16'(index)});
+    offset_jobs.push_back({16'(template_index), number, 16'(index), 1'b0});
+    feature_jobs.push_back({16'(template_index), number, 16'(index), 1'b0});
     return index;
   endfunction
 
@@ -1109,6 +1193,7 @@ module dfa_tb;
   task automatic test_order();
     int index;
     int aborted;
+    int restarted;
     load_case("order");
     ready_mode = READY_RANDOM;
     ready_percent = 80;
@@ -1132,7 +1217,7 @@ module dfa_tb;
     index = expect_frame(0, 8'd254, 1'b1);
     send_offsets(0, 8'd254, index);
     send_features(4, 8'd254, index);
-    send_features(0, 8'd254, NO_INSTANCE);
+    send_features(0, 8'd254, NO_INSTANCE, 1'b1);
     index = start_frame(1, 8'd255, 1'b0);
     wait_done(index);
     check_status(8'h02, 8'h03, "after a feature restart");
@@ -1141,7 +1226,7 @@ module dfa_tb;
     // the offset stream restarts its frame in mid-frame and is then older
     index = expect_frame(0, 8'd0, 1'b1);
     send_offsets(5, 8'd0, index);
-    send_offsets(0, 8'd0, NO_INSTANCE);
+    send_offsets(0, 8'd0, NO_INSTANCE, 1'b1);
     send_features(0, 8'd0, index);
     index = start_frame(1, 8'd1, 1'b0);
     wait_done(index);
@@ -1180,6 +1265,21 @@ module dfa_tb;
                      instance_end[aborted]));
     end
     check_status(8'h02, 8'h03, "after an order error with the fused stream held");
+    clear_status();
+
+    // The offset stream breaks off frame 31 while the first feature beat of 31 waits for the slot that frame 30
+    // holds, and starts 31 again. The feature stream drops all of its first frame 31, that beat included, and
+    // pairs the restarted offsets with its second frame 31, whose features differ.
+    program_settings(6, 2'b01);
+    index = start_frame(6, 8'd30, 1'b0);
+    send_offsets(8, 8'd31, NO_INSTANCE);
+    send_features(6, 8'd31, NO_INSTANCE);
+    restarted = expect_frame(7, 8'd31, 1'b0);
+    send_offsets(7, 8'd31, restarted, 1'b1);
+    send_features(7, 8'd31, restarted);
+    index = start_frame(6, 8'd32, 1'b0);
+    wait_done(index);
+    check_status(8'h01, 8'h03, "after an offset restart with a feature beat waiting for its slot");
   endtask
 
   task automatic test_settings();
@@ -1359,6 +1459,43 @@ module dfa_tb;
       index = start_frame(template_index, 8'(number), 1'b0);
       number = number + 1;
       wait_done(index);
+    end
+
+    // One stream offers the start beat of frame b while the other is still in frame a. The beat waits at the
+    // port through a core reset, so frame b comes out whole.
+    for (int side = 0; side < 2; side++) begin
+      int first;
+      int second;
+      bit reached;
+      offset_gap_percent = side == 0 ? 0 : 85;
+      feature_gap_percent = side == 0 ? 85 : 0;
+      first = start_frame(2, 8'(number), 1'b0);
+      second = start_frame(2, 8'(number + 1), 1'b0);
+      number = number + 2;
+      if (side == 0) begin
+        wait ((offset_presenting && int'(offset_job.instance_id) == second && offset_position == 0
+               && feature_busy && int'(feature_job.instance_id) == first) || instance_done[first]);
+        reached = !instance_done[first];
+      end else begin
+        wait ((feature_presenting && int'(feature_job.instance_id) == second && feature_position == 0
+               && offset_busy && int'(offset_job.instance_id) == first) || instance_done[first]);
+        reached = !instance_done[first];
+      end
+      if (!reached) begin
+        fail($sformatf("bench: the %s stream did not get ahead in frame %0d", side == 0 ? "offset" : "feature",
+                       number - 2));
+      end
+      repeat (30) @(posedge core_clk);
+      if (instance_offset_start[second] || instance_feature_start[second]) begin
+        fail($sformatf("start beat of frame %0d taken while the other stream was in frame %0d", number - 1,
+                       number - 2));
+      end
+      core_reset(8);
+      instance_may_abort[second] = 1'b0;
+      instance_cut[second] = 1'b0;
+      offset_gap_percent = 0;
+      feature_gap_percent = 0;
+      wait_done(second);
     end
     check_status(8'(field(2, 11)), 8'hFF, "after the last frame");
   endtask
@@ -1576,7 +1713,8 @@ module dfa_tb;
       end
     end
     if (errors == 0) begin
-      $display("%0d frames checked, %0d mismatches", instance_count, errors);
+      $display("%0d frames checked, %0d mismatches, %0d frame-start pairs taken together", instance_count, errors,
+               start_pairs);
       $display("BENCH PASS");
     end
     $finish;

@@ -63,29 +63,47 @@ module feature_ingress (
   logic [267:0] spare;
   logic         head_valid;
   logic         spare_valid;
-  logic         spare_next;
+  logic         head_landing;
+  logic         spare_landing;
+  logic         seen_valid;
   logic         ready;
+  logic         ready_last;
+  logic         ready_next;
+  logic         head_present;
+  logic         spare_present;
+  logic         spare_next;
   logic         head_pop;
   logic         head_load;
-  logic         take;
+  logic         keep;
 
   assign incoming = {feature_tlast, feature_tuser[15:8], feature_tuser[2:0], feature_tdata};
   assign feature_tready = ready & port_rst_n;
-  assign take = feature_tvalid & ready;
-  assign head_load = ~head_valid | head_pop;
-  assign spare_next = ~head_load & (spare_valid | take);
+
+  // TVALID lands in a register of its own, so a beat taken in one cycle is
+  // known to be valid only in the next. Until then it counts in its register
+  // as landing, and ready is planned as if it were valid.
+  assign head_present = head_valid | (head_landing & seen_valid);
+  assign spare_present = spare_valid | (spare_landing & seen_valid);
+  assign head_load = ~head_present | head_pop;
+  assign spare_next = ~head_load & (spare_present | ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+      head_landing <= 1'b0;
+      spare_landing <= 1'b0;
+      seen_valid <= 1'b0;
       ready <= 1'b0;
+      ready_last <= 1'b0;
     end else begin
-      if (head_load) begin
-        head_valid <= spare_valid | take;
-      end
-      spare_valid <= spare_next;
-      ready <= enable & ~spare_next;
+      head_valid <= ~head_load | spare_present;
+      head_landing <= head_load & ~spare_present & ready & keep;
+      spare_valid <= ~head_load & spare_present;
+      spare_landing <= ~head_load & ~spare_present & ready & keep;
+      seen_valid <= feature_tvalid;
+      ready <= ready_next;
+      ready_last <= ready;
     end
   end
 
@@ -101,13 +119,13 @@ module feature_ingress (
 
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (~spare_valid),
+    .enable      (~spare_present),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= spare_valid ? spare : incoming;
+    head <= spare_present ? spare : incoming;
   end
 
   always_ff @(posedge spare_clk) begin
@@ -123,6 +141,15 @@ module feature_ingress (
   assign head_user = head[258:256];
   assign head_number = head[266:259];
   assign head_last = head[267];
+
+  // With the skid empty the spare register loads the port in every cycle, so
+  // it shows the beat that waits there. A beat seen under a low ready is still
+  // waiting, as a presented beat stays until it is taken.
+  logic waiting;
+  logic waiting_start;
+
+  assign waiting = seen_valid & ~ready_last & ~ready & ~head_present;
+  assign waiting_start = waiting & spare[256];
 
   // position of the expected beat
   mode_t       mode;
@@ -181,22 +208,28 @@ module feature_ingress (
   logic fault;
   logic hunt_drop;
   logic hold_drop;
+  logic first_drop;
   logic frame_end;
+  logic near_end;
 
   assign mismatch = (head_user[0] != first_of_frame) | (head_user[1] != first_of_strip) |
                     (head_user[2] != lateral) | (head_last != last_beat_of_row);
   assign store_ok = lateral ? lateral_ready : (dispatch_free[group] & (~first_of_row | slot_ok));
-  assign running = (mode == MODE_RUN) & head_valid & ~abort_pending;
+  assign running = (mode == MODE_RUN) & head_present & ~abort_pending;
   assign consume = running & ~mismatch & store_ok;
   assign fault = running & mismatch;
-  assign hunt_drop = (mode == MODE_HUNT) & head_valid & ~head_user[0] & ~abort_pending;
-  assign hold_drop = (mode == MODE_HOLD) & frame_drop;
+  assign hunt_drop = (mode == MODE_HUNT) & head_present & ~head_user[0] & ~abort_pending;
+  assign hold_drop = (mode == MODE_HOLD) & head_present & frame_drop;
   assign frame_end = consume & lateral & last_beat_of_row & odd_row & last_pair & last_strip;
+  assign near_end = lateral & group[1] & pixel_end & odd_row & last_pair & last_strip;
 
-  assign head_pop = consume | (fault & first_of_frame) | hunt_drop | hold_drop;
+  // the first beat of an aborted frame belongs to that frame, never to the next
+  assign first_drop = head_present & first_of_frame & (fault | (mode != MODE_RUN));
+
+  assign head_pop = consume | first_drop | hunt_drop | hold_drop;
   assign error = fault;
   assign hold = mode == MODE_HOLD;
-  assign number = head_number;
+  assign number = head_present ? head_number : spare[266:259];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +241,7 @@ module feature_ingress (
     end else begin
       case (mode)
         MODE_HUNT: begin
-          if (head_valid && head_user[0]) begin
+          if (head_present ? head_user[0] & ~first_of_frame : waiting_start & enable) begin
             mode <= MODE_HOLD;
           end
         end
@@ -229,6 +262,16 @@ module feature_ingress (
       endcase
     end
   end
+
+  // A frame-start beat is only ever taken after it has been seen. In the last
+  // two beats of a frame the port takes a beat only with the skid empty, so the
+  // next frame's start stays at the port, and a hunt takes one seen beat at a
+  // time. Beats taken in a hunt, or to drop a held start, are not kept.
+  assign keep = mode == MODE_RUN;
+  assign ready_next = ((mode == MODE_RUN) & ~abort_pending & ~fault & ~frame_end &
+                       (near_end ? head_load & ~spare_present & ~ready : ~spare_next)) |
+                      ((mode == MODE_HUNT) & enable & ~abort_pending & waiting & ~spare[256]) |
+                      ((mode == MODE_HOLD) & ~head_present & (frame_accept | frame_drop));
 
   // The slot of the coming row is looked up one cycle ahead. The flag is stale
   // for one cycle after the row changes, when it still shows the old row's slot
@@ -269,6 +312,8 @@ module feature_ingress (
       first_of_frame <= 1'b1;
       first_of_strip <= 1'b1;
       first_of_row <= 1'b1;
+    end else if (first_drop) begin
+      first_of_frame <= 1'b0;
     end else if (consume) begin
       first_of_frame <= 1'b0;
       first_of_strip <= 1'b0;
