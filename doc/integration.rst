@@ -119,9 +119,9 @@ beats and aligns the two streams on their frame numbers. A producer does not
 have to wait for anything but TREADY.
 
 The consumer resynchronizes on the fused stream's frame-start beat. A frame
-that was aborted by an order error ends at a pixel boundary without TLAST. A
-core reset can end the stream in the middle of a pixel, and TVALID can fall
-while TREADY is low. In both cases the consumer discards the incomplete frame
+that was aborted by an order error ends at a pixel boundary short of its last
+pixel. A core reset can end the stream in the middle of a pixel, and TVALID
+can fall while TREADY is low. In both cases the consumer discards the incomplete frame
 when the next frame-start beat arrives and can read STATUS to learn the cause
 (bits 0 and 1 for order errors). The consumer must accept fused beats without
 waiting for the unit to accept further input beats, because the unit
