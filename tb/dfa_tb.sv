@@ -1669,9 +1669,12 @@ module dfa_tb;
     for (int k = 0; k < 20; k++) begin
       aborted[k] = expect_frame(3, 8'(80 + k), 1'b1);
       send_offsets(3, 8'(80 + k), aborted[k]);
-      send_features(4 + k % 12, 8'(80 + k), aborted[k]);
+      send_features(4 + k % 12, 8'(80 + k), aborted[k], k > 0);
     end
-    index = start_frame(3, 8'd100, 1'b0);
+    // each frame after a cut one starts in the middle of the feature stream's frame
+    index = expect_frame(3, 8'd100, 1'b0);
+    send_offsets(3, 8'd100, index);
+    send_features(3, 8'd100, index, 1'b1);
     wait (instance_done[aborted[19]]);
     ready_mode = READY_RANDOM;
     wait_done(index);
