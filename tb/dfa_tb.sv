@@ -1349,6 +1349,35 @@ module dfa_tb;
     index = start_frame(4, 8'd47, 1'b0);
     wait_done(index);
     check_status(8'(field(4, 11)), 8'hFF, "after a ring reset, a clear alone and one frame");
+
+    // A commit written while the core's own request after its reset waits leaves the set of that transfer
+    // alone. The core is in reset, the ring answers its request with the committed set 4, and set 2 is
+    // committed behind that answer: the frame offered at the release uses set 4 whole, the next one set 2.
+    program_settings(4, 2'b01);
+    fork
+      core_reset(4000);
+    join_none
+    wait (!core_rst_n);
+    ring_write(REG_STRIPS, field(2, 6));
+    ring_write(REG_ROW_PAIRS, field(2, 7));
+    ring_write(REG_SCALE, field(2, 8));
+    ring_write(REG_SHIFT, field(2, 9));
+    ring_write(REG_ZERO_POINT, field(2, 10));
+    ring_write(REG_COMMIT, 32'h1);
+    if (core_rst_n) begin
+      fail("bench: the core reset ended before the commit was written");
+    end
+    for (int i = 0; i < 5; i++) begin
+      core_set[i] = frame_table[4 * 16 + 6 + i];
+    end
+    index = start_frame(4, 8'd48, 1'b0);
+    wait_done(index);
+    wait_commit();
+    for (int i = 0; i < 5; i++) begin
+      core_set[i] = held[i];
+    end
+    index = start_frame(2, 8'd49, 1'b0);
+    wait_done(index);
   endtask
 
   task automatic other_node_traffic(input int frames);
