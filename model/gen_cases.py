@@ -334,6 +334,15 @@ def case_order():
     case.add(frame_c)
     restarted, _ = case.add(model.Frame(small, frame_c.offsets, other.coarse, other.lateral))
     case.view(restarted, offset_count=230)
+
+    # frame c's features with a faulty frame-start beat (strip-start bit clear), which
+    # aborts the frame at its first beat, and frame c's features with new offsets
+    beats = model.encode_features(frame_c, 0)
+    data, user, last = beats[0]
+    beats[0] = (data, user & ~model.USER_STRIP_START, last)
+    case.add(frame_c, feature_beats=beats, fused_pixels=0)
+    new_offsets = make_frame(small, pools)
+    case.add(model.Frame(small, new_offsets.offsets, frame_c.coarse, frame_c.lateral))
     return case
 
 

@@ -1287,6 +1287,26 @@ module dfa_tb;
     index = start_frame(6, 8'd32, 1'b0);
     wait_done(index);
     check_status(8'h01, 8'h03, "after an offset restart with a feature beat waiting for its slot");
+    clear_status();
+
+    // The feature stream's start beat of frame n is faulty (strip-start bit clear) and aborts the frame at its
+    // first beat. Where the first offset beat of n has to wait for the offset buffer's port, which the pixels of
+    // frame n-1 read in about three of every 18 cycles, it is still at the ingress's head: the offset stream
+    // must drop all of its first frame n, that beat included, and pair its second frame n, whose offsets differ,
+    // with the feature stream's next frame n. Random feature gaps move the frame start over the read cycles.
+    feature_gap_percent = 25;
+    index = start_frame(6, 8'd33, 1'b0);
+    for (int k = 0; k < 16; k++) begin
+      send_offsets(6, 8'(34 + 2 * k), NO_INSTANCE);
+      send_features(9, 8'(34 + 2 * k), NO_INSTANCE);
+      restarted = expect_frame(10, 8'(34 + 2 * k), 1'b0);
+      send_offsets(10, 8'(34 + 2 * k), restarted);
+      send_features(10, 8'(34 + 2 * k), restarted);
+      index = start_frame(6, 8'(35 + 2 * k), 1'b0);
+    end
+    wait_done(index);
+    feature_gap_percent = 0;
+    check_status(8'h02, 8'h03, "after a faulty feature start with an offset beat waiting for space");
   endtask
 
   task automatic test_settings();
