@@ -1057,9 +1057,10 @@ rows after placement. The spine height follows from the top's cell area at
 and a die of 222.840 um by 503.280 um (112,151 um2). Standard cells stand
 in the spine only, apart from the repeaters of the channel and stream ports
 (below).
-The RTL is frozen at the fused egress's plain port enable, the last change,
-which the top's first sign-off run called for (run r16). The die outline
-above is fixed with it. A later RTL change needs a reason from a report, a
+The RTL is frozen at the mends of four interface faults that failing tests
+found: the ingresses' frame-start handshake and their drop of an aborted
+frame's first beat, the fuse unit's drop of an aborted frame's results, and
+a COMMIT write with bit 1 alone. The die outline above is fixed. A later RTL change needs a reason from a report, a
 review or a failing test, given in its commit.
 
 The ports of the north and south edges that do not cross the partitions run
