@@ -327,6 +327,20 @@ something. Times are from the machine of the run, on eight threads.
      - n/a
      - 1,649 markers of M4.W.3, all as in r22
      - 59,746 cells counted by the size check
+   * - r26
+     - dfa_group
+     - 7611c01
+     - rebuilt from synthesis to GDS on a new machine (eight threads; the
+       partition's inputs as in r16, 1 h 51 min) and whole sign-off run
+       (sign-off 1.6d, --record, -j 6, 14 minutes) with the top's RTL and
+       bench after the four interface mends; SIGNOFF PASS, 27 items passed;
+       layout picture identical to r16's
+     - +12.5 at SS (sign-off)
+     - 0
+     - +31.5 at SS, +14.3 at FF (flow); +14.3 (sign-off)
+     - n/a
+     - 0 (router and sign-off)
+     - 35,580 cells synthesized (sign-off), 6,348 um2 of cells
 
 Records
 -------

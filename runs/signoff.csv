@@ -1,7 +1,7 @@
 name,figure,value
-dfa_group,bench_peak_end_ns,14217
+dfa_group,bench_peak_end_ns,14218
 dfa_group,bench_peak_start_ns,7742
-dfa_group,bench_workload_cycles,33996
+dfa_group,bench_workload_cycles,33994
 dfa_group,bench_workload_pixels,1792
 dfa_group,cell_area_um2,6348.26
 dfa_group,core_area_um2,16973.5
@@ -10,7 +10,7 @@ dfa_group,excepted_endpoints,0
 dfa_group,exceptions,2
 dfa_group,hold_slack_ns,0.014338
 dfa_group,period_ns,0.937
-dfa_group,power_mw,44.461
+dfa_group,power_mw,44.4603
 dfa_group,setup_slack_ns,0.012487
 dfa_group,synth_cells,35580
 dfa_group,timed_endpoints,17352
