@@ -21,8 +21,8 @@ its interface alike, with a maximum as given and a minimum of 0 ps. Every
 port is driven by a BUFx4_ASAP7_75t_R cell and loaded with 10 fF.
 
 The table gives that arrival after the clock pin on the routed top of run
-r22. The core_clk figure at SS is the arrival at the register that the
-sign-off of the routed top of r22 refers the port delays to.
+r27 in func mode, from the hand-off constraints of each corner. Sign-off
+refers the port delays to the register nearest that mean at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +32,13 @@ sign-off of the routed top of r22 refers the port delays to.
      - TT
      - FF
    * - core_clk
-     - 825.5 ps
-     - (figure pending)
-     - (figure pending)
+     - 759.0 ps
+     - 547.7 ps
+     - 424.6 ps
    * - ring_clk
-     - (figure pending)
-     - (figure pending)
-     - (figure pending)
+     - 324.9 ps
+     - 231.9 ps
+     - 177.7 ps
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
