@@ -341,6 +341,33 @@ something. Times are from the machine of the run, on eight threads.
      - n/a
      - 0 (router and sign-off)
      - 35,580 cells synthesized (sign-off), 6,348 um2 of cells
+   * - r27
+     - dfa_top
+     - 7611c01
+     - from synthesis to GDS on the RTL with the four interface mends
+       (eight threads, routes on 14; 2 h 50 min), with the top's views and
+       hand-off constraints
+     - -10.7 placed, -35.9 after the clock tree, -174.2 on the global
+       route before repair, -16.4 after it, -12.1 final (flow, SS)
+     - -44.7 placed, -52.3 on the global route, -26.0 final (flow)
+     - +12.9 at SS and -19.0 at FF after the clock tree; -6.7 and -16.5
+       on the global route; -6.2 and -8.7 final (flow)
+     - 0
+     - router 0
+     - 83,569 cells, 2.2% SLVT
+   * - r28
+     - dfa_top
+     - f313995
+     - whole sign-off run (sign-off 1.6d, --record, -j 14, 37 minutes) on
+       the final database and GDS of r27, after r26; SIGNOFF FAIL on clocks
+       alone (every clock item passed under its pending row, since
+       removed); open: size, drc, slack, electrical
+     - -10.4 at SS (sign-off)
+     - -16.1 (sign-off)
+     - -8.3 at SS, -7.7 at TT, -8.7 at FF (sign-off)
+     - n/a
+     - 1,649 markers of M4.W.3, as on r22
+     - 59,761 cells counted by the size check; IR drop 1.36% VDD, 1.55% VSS
 
 Records
 -------
@@ -368,3 +395,4 @@ Records
 * r21, the top with a repeater under each north stream pin: r21-top-edge-repeaters.rst
 * r22, the top with its stream wires held to M7 and its wide clock leaves split: r22-top-m7-streams.rst
 * r24, the top with spaced stream wires, a pulled clock leaf and a hold mend: r24-top-stream-spacing.rst
+* r27, the top on the RTL with the four interface mends: r27-top-interface-mends.rst
