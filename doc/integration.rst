@@ -153,5 +153,10 @@ The views are built by make from a clean checkout with the installed tools.
        with every port delay given from the clock pin (the budget moved by the
        mean clock arrival at the unit's registers at that corner)
 
+Read in OpenSTA with the hand-off netlist, SPEF and Liberty, the func SDC at
+SS gives the fused outputs up to 46.2 ps of setup miss on the layout of r27,
+where sign-off, which refers the port delays to the register nearest the
+mean arrival, meets every output; the two are not yet reconciled.
+
 Timing that rests on the SRAM Liberty is an estimate, because that Liberty is
 typical only. The implemented figures are recorded in the run records.
