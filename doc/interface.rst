@@ -524,7 +524,9 @@ Frame start, alignment and abort
 --------------------------------
 
 Each input holds its frame-start beat (TREADY low) until the other input
-presents a frame-start beat as well. With equal frame numbers both beats are
+presents a frame-start beat as well. A frame-start beat in the middle of a
+frame is taken as the offending beat and waits inside the unit, where a core
+reset discards it. With equal frame numbers both beats are
 accepted together. With different numbers, the stream whose number is older
 drops its frame. With ``d = (offset number - feature number) mod 256``, the
 feature stream is older for d from 1 to 127 and the offset stream for d from

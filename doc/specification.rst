@@ -305,8 +305,10 @@ Frame start, alignment and abort
 
 The offset and feature ingresses start a frame together. Each holds a
 frame-start beat at its input (TREADY low) until the other stream also
-presents a frame-start beat. The two frame numbers are then compared modulo
-256:
+presents a frame-start beat. A frame-start beat in the middle of a frame is
+taken as the offending beat and waits inside the unit, where a core reset
+discards it. Once both streams present a frame-start beat, the two frame
+numbers are compared modulo 256:
 
 * equal: both beats are accepted and the frame starts;
 * different: the stream whose number is older drops its frame up to its next
