@@ -151,12 +151,21 @@ The views are built by make from a clean checkout with the installed tools.
    * - SDC
      - constraints for each mode and corner, arranged by clock and interface,
        with every port delay given from the clock pin (the budget moved by the
-       mean clock arrival at the unit's registers at that corner)
+       mean clock arrival at the unit's registers at that corner, derated as
+       a register's clock is on that side of the check: by 0.95 for input
+       max and output min delays, by 1.05 for the others)
 
-Read in OpenSTA with the hand-off netlist, SPEF and Liberty, the func SDC at
-SS gives the fused outputs up to 46.2 ps of setup miss on the layout of r27,
-where sign-off, which refers the port delays to the register nearest the
-mean arrival, meets every output; the two are not yet reconciled.
+Sign-off refers each port delay to the clock pin of the register nearest the
+mean arrival, so that the port path's clock and the reference's share the
+clock derates and the common-path credit. A plain number carries no derate,
+which is why the number is the derated mean. Read in plain OpenSTA with the
+hand-off netlist, SPEF and Liberty of r27 and the hand-off SDCs of commit
+2325ed0, func mode gives setup -8.24 ps at SS (fused outputs, whose
+registers are clocked after the mean; sign-off meets every output there and
+misses -10.4 ps on an offset input), +82.0 ps at TT and +135.6 ps at FF,
+and hold -1.07 ps at SS, -7.74 ps at TT and -8.69 ps at FF (sign-off: -8.3,
+-7.7 and -8.7 ps); shift mode meets setup and hold at all three corners.
+With the mean taken without derate the fused outputs read -46.24 ps at SS.
 
 Timing that rests on the SRAM Liberty is an estimate, because that Liberty is
 typical only. The implemented figures are recorded in the run records.
