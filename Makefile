@@ -142,7 +142,7 @@ $(TOP)/hash/route: $(TOP)/5_1_global_route.odb FORCE
 $(TOP)/hash/extract: $(TOP)/5_route.odb FORCE
 	$(call content_hash,$(TOP)/5_route.odb flow/scripts/extract.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_SDC),$(THREADS))
 $(TOP)/hash/final: $(TOP)/5_route.spef FORCE
-	$(call content_hash,$(TOP)/5_route.odb $(TOP)/5_route.spef flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl flow/scripts/vt_swap.tcl $(TOP_SDC),$(THREADS))
+	$(call content_hash,$(TOP)/5_route.odb $(TOP)/5_route.spef flow/scripts/finish.tcl $(LIB_TCL) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_round.tcl $(TOP_FLOW)/cuts.tcl flow/scripts/vt_swap.tcl $(TOP_SDC),$(THREADS))
 
 $(TOP)/1_synth.v: $(TOP)/hash/synth
 	@mkdir -p $(TOP)/logs

@@ -368,6 +368,21 @@ something. Times are from the machine of the run, on eight threads.
      - n/a
      - 1,649 markers of M4.W.3, as on r22
      - 59,761 cells counted by the size check; IR drop 1.36% VDD, 1.55% VSS
+   * - r29
+     - dfa_top
+     - 331820a (trials), this commit (repeat)
+     - four trials of a repair round in the final stage on r27's routed
+       database, none completed (see the record); then the final stage of
+       the committed flow, round off, run again on r27's routed database
+     - -12.1 before the round (flow with sign-off's parasitics, SS)
+     - -26.0 before the round
+     - -6.2 at SS and -8.7 at FF before the round; r29d's buffers left 23
+       endpoints under 3 ps for their setup (worst -3.7)
+     - 128 stream wires given new guides out of the side columns (r29c,
+       r29d)
+     - router 7 after r29d, placement check failed (resized cells left
+       locked); about 1,520 when r29c was stopped
+     - the repeat's final DEF and netlist equal r27's byte for byte
 
 Records
 -------
@@ -396,3 +411,4 @@ Records
 * r22, the top with its stream wires held to M7 and its wide clock leaves split: r22-top-m7-streams.rst
 * r24, the top with spaced stream wires, a pulled clock leaf and a hold mend: r24-top-stream-spacing.rst
 * r27, the top on the RTL with the four interface mends: r27-top-interface-mends.rst
+* r29, a repair round on the routed top, four trials: r29-top-routed-round.rst

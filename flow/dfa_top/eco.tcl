@@ -29,3 +29,30 @@ set swapped [balance_port_clocks [lsort -unique $port_clock_registers] 35.0 8]
 incr swapped [swap_vt max 5 5 6 1000]
 incr swapped [swap_vt min 5 5 4 1000]
 puts "eco: $swapped threshold swaps"
+
+# routed round
+# The swaps leave the slew misses of long wires and the setup and hold misses that no swap mends
+# (r28: setup -10.4 ps at SS on offset inputs, hold -8.7 ps at FF, 104 pins over the slew limit at
+# SS). A round on the routed database (routed_round.tcl) reroutes the stream wires that run down the
+# columns beside the north partitions, sizes weak drivers, repairs setup, puts hold buffers in
+# front of the pins that miss, and routes what it changed. It is off: its four trials (r29a to r29d)
+# each stopped before a routed database came out, the last with 7 router violations and a placement
+# check that failed on resized cells, which the round now unlocks before legalization but which
+# has not run since. Turning it on needs the routed top's parasitics with the cuts' resistance,
+# that is the extract rule of the top running flow/dfa_top/extract.tcl, and then equals sign-off's
+# parasitics (r29: the same SPEF as sign-off's parasitics of r27, byte for byte after the header).
+# Its settings stand here, since every stage of the top reads setup.tcl: margins in ps for setup
+# and hold, the slew margin of repair_design in percent, and the setup slack at SS that a hold
+# buffer must leave.
+set routed_round 0
+set routed_round_setup_margin_ps 5
+set routed_round_hold_margin_ps 3
+set routed_round_slew_margin 10
+set routed_round_hold_setup_floor_ps 30
+if {$routed_round} {
+  source [file join $block_dir cuts.tcl]
+  set_cut_resistances
+  source [file join $block_dir routed_round.tcl]
+  routed_round [file join $build_dir 5_route.spef] $routed_round_setup_margin_ps \
+    $routed_round_hold_margin_ps $routed_round_slew_margin
+}
