@@ -370,7 +370,7 @@ something. Times are from the machine of the run, on eight threads.
      - 59,761 cells counted by the size check; IR drop 1.36% VDD, 1.55% VSS
    * - r29
      - dfa_top
-     - 331820a (trials), this commit (repeat)
+     - 331820a (trials), da33ee5 (repeat)
      - four trials of a repair round in the final stage on r27's routed
        database, none completed (see the record); then the final stage of
        the committed flow, round off, run again on r27's routed database
