@@ -369,7 +369,28 @@ def case_resets():
     frame = make_frame(one, pools)
     case.add(frame)
     case.add(model.Frame(other, frame.offsets, frame.coarse, frame.lateral))
+    case.add(reset_set_frame(rng))
     return case
+
+
+def reset_set_frame(rng):
+    """A frame at the registers' reset values, sent after a ring reset and a core reset with no commit.
+
+    Its features are small, so that with scale 1 and shift 0 most channels are not saturated and every
+    requantization setting is seen at the output: the generator fails if the same frame with any one
+    setting of the set moved by one gives the same fused pixels.
+    """
+    settings = Settings()
+    pools = Pools(rng)
+    pools.coarse = [[rng.randint(-60, 60) for _ in range(16)] for _ in range(128)]
+    pools.lateral = [[rng.randint(-70, 70) for _ in range(16)] for _ in range(128)]
+    frame = make_frame(settings, pools)
+    pixels, _ = model.process_frame(frame)
+    for moved in (Settings(scale=2), Settings(shift=1), Settings(zero_point=1)):
+        other, _ = model.process_frame(model.Frame(moved, frame.offsets, frame.coarse, frame.lateral))
+        if other == pixels:
+            raise SystemExit("gen_cases: the reset-set frame does not show a moved requantization setting")
+    return frame
 
 
 def case_pixel18():

@@ -1466,6 +1466,24 @@ module dfa_tb;
     number = number + 1;
     wait_done(index);
 
+    // A core reset 0 to 5 cycles after the port takes the last beat of coarse row 0, so that it comes
+    // while the row is still being marked as loaded. The frame after the reset needs the row's slot
+    // again and must come out whole.
+    for (int delay = 0; delay < 6; delay++) begin
+      index = start_frame(0, 8'(number), 1'b0);
+      number = number + 1;
+      arm_trigger(STREAM_FEATURE, index, 63);
+      wait (trigger_fired || instance_done[index]);
+      if (!trigger_fired) begin
+        fail($sformatf("bench: the end of coarse row 0 not reached in frame %0d", number - 1));
+      end
+      repeat (delay) @(posedge core_clk);
+      core_reset_now(8);
+    end
+    index = start_frame(0, 8'(number), 1'b0);
+    number = number + 1;
+    wait_done(index);
+
     // minimum lengths from a random point: core alone
     index = start_frame(0, 8'(number), 1'b0);
     number = number + 1;
@@ -1495,6 +1513,14 @@ module dfa_tb;
     if (value != 1) begin
       fail($sformatf("SCALE reads %h after a ring reset", value));
     end
+
+    // then a core reset alone: the core's copy is the held set at its reset values, so a frame sent
+    // with no commit is processed with them (template 3 is such a frame, and it changes with any one
+    // of the requantization settings)
+    core_reset(8);
+    index = start_frame(3, 8'(number), 1'b0);
+    number = number + 1;
+    wait_done(index);
     program_settings(0, 2'b01);
     index = start_frame(0, 8'(number), 1'b0);
     number = number + 1;
