@@ -383,6 +383,18 @@ something. Times are from the machine of the run, on eight threads.
      - router 7 after r29d, placement check failed (resized cells left
        locked); about 1,520 when r29c was stopped
      - the repeat's final DEF and netlist equal r27's byte for byte
+   * - r30
+     - both
+     - 9d5727c
+     - bench, coverage and mutants at RTL, after two tests added to
+       test=resets; two one-line faults applied by hand and run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both faults caught by test=resets; draw top 28 of 30 and 18 of 20,
+       partition 28 and 19, as before
 
 Records
 -------
@@ -412,3 +424,4 @@ Records
 * r24, the top with spaced stream wires, a pulled clock leaf and a hold mend: r24-top-stream-spacing.rst
 * r27, the top on the RTL with the four interface mends: r27-top-interface-mends.rst
 * r29, a repair round on the routed top, four trials: r29-top-routed-round.rst
+* r30, two one-line faults that the bench missed, and the tests that catch them: r30-bench-reset-faults.rst
